@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  // test_mode forces the gate open for scan
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// SRAM wrapper, 64x28
+
+module sram_64x28 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]   addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  fakeram7_64x28 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
