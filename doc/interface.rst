@@ -124,9 +124,10 @@ least four cycles of its clock.
        ofmap is incomplete, and ``LAYER_DONE`` is not set for it. ``rd_ready``
        and ``wr_valid`` stay low while the core domain is in reset. The
        registers keep their contents. ``STATUS`` reads ``CORE_RESET`` = 1 and
-       all busy bits 0 while the core domain is in reset. The global buffer,
-       filter and lane SRAM contents are not cleared, but any load, drain or
-       layer that was running is abandoned. Lane list errors are cleared.
+       all busy bits 0 while the core domain is in reset. Any load, drain or
+       layer that was running is abandoned. The lane lists are emptied, with
+       their errors, so load them again before the next layer. The filter
+       SRAMs and the global buffer keep their words.
    * - ``cfg_rst_n`` low alone
      - The AXI4-Lite slave, every register and ``irq`` return to their reset
        values, and the five ``s_axil_*ready``/``*valid`` outputs stay low while

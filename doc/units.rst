@@ -165,8 +165,11 @@ the activation of row ``4*g + j + kr - 1`` and column ``x + kc - 1``. The lanes
 finish a pair together; their eight partial corrections (four rows, two
 channels) are added in registers and written once into the correction store
 at address ``{slot, kp, j, o}``. The fold reads the eight corrections of a
-step into registers before the step's column sums arrive and adds them. A
-correction-store write and a fold read in one cycle: the write goes first.
+step into registers before the step's column sums arrive and adds them. It
+holds two banks of eight, for the step in flight and the next one. On the
+correction SRAM's single port, the eight writes of a pair go first once they
+have begun, and a pair's first write waits while the fold is loading a
+step.
 
 Top
 ---
@@ -262,9 +265,9 @@ registers. The sequencer's ifmap read request:
      - the request is served in this cycle
 
 A granted read of word ``q`` goes to partitions ``2*(q mod 2)`` and
-``2*(q mod 2) + 1``. Partition ``p`` gets bits ``32*(p mod 2) + 31`` to
-``32*(p mod 2)`` of the word in ``xb_data[31:0]``, with ``xb_kind`` 0 and
-``xb_tag = {rowsrc, q div 2}``. The word is registered at the crossbar output
+``2*(q mod 2) + 1``. Partition ``p`` gets the bytes of its channel, byte
+``2*r + (p mod 2)`` of the word for rows ``r`` = 0 to 3, gathered into
+``xb_data[8*r+7:8*r]``, with ``xb_kind`` 0 and ``xb_tag = {rowsrc, q div 2}``. The word is registered at the crossbar output
 in the cycle after the SRAM access, and that register drives the ``xb_`` pins.
 A zero word takes the same path and timing.
 

@@ -1,0 +1,32 @@
+{
+  "top": "npu_tile",
+  "files": ["rtl/common/*.sv", "rtl/cluster/*.sv", "rtl/tile/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.937, "target_ns": 0.937},
+    {"port": "cfg_clk", "period_ns": 1.874, "target_ns": 1.874}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "npu_tile_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/npu_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/npu_tile/config.mk", "sdc": ["constraints/npu_tile.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A CNN Accelerator with Embedded RISC-V Controllers (Zhang, Zhou and Guo)",
+      "Custom Convolutional Neural Network Processor Based on RISC-V (Liu, Peng, Gao, Bai and Fan, Journal of Wuhan University, Natural Science Edition, 2023, 69(2))"
+    ]
+  }
+}

@@ -1,0 +1,24 @@
+# Tile sign-off configuration
+include = "signoff/npu_tile.limits.toml"
+design = "designs/npu_tile.json"
+patience = 6
+
+# Macro models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/models/fakeram7_64x28.v"]
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"

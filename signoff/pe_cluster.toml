@@ -1,0 +1,24 @@
+# Partition sign-off configuration
+include = "signoff/pe_cluster.limits.toml"
+design = "designs/pe_cluster.json"
+patience = 4
+
+# Macro models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/models/fakeram7_64x28.v"]
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"
