@@ -1,27 +1,78 @@
 {
   "top": "npu_tile",
-  "files": ["rtl/common/*.sv", "rtl/cluster/*.sv", "rtl/tile/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/cluster/*.sv",
+    "rtl/tile/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "cfg_clk", "period_ns": 1.874, "target_ns": 1.874}
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.874,
+      "target_ns": 1.874
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "npu_tile_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=chained",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=contention",
+      "+test=outliers",
+      "+test=list_overflow",
+      "+test=phases",
+      "+test=formats"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/npu_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/npu_tile/config.mk", "sdc": ["constraints/npu_tile.sdc"]},
-  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "flow": {
+    "config": "flow/npu_tile/config.mk",
+    "sdc": [
+      "constraints/npu_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -30,7 +30,18 @@
     "seconds": 40,
     "instance": "dut.u_cluster0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=chained",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=contention",
+      "+test=outliers",
+      "+test=list_overflow",
+      "+test=phases",
+      "+test=formats"
     ]
   },
   "spec": "doc/spec.rst",

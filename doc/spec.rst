@@ -1,0 +1,243 @@
+Solsona-NPU specification
+=========================
+
+Solsona-NPU is one convolution tile of a smart-camera SoC. It computes 3x3
+convolution layers on INT8 activations and weights at 64 MACs a cycle, with
+the few weights that do not fit INT8 kept as INT16 outliers and computed on
+side lanes. The tile runs at 1.067 GHz on ``core_clk`` (0.937 ns), the
+LPDDR5X command clock that it shares with the memory fabric, and is built in
+ASAP7 as two levels:
+
+* ``pe_cluster``, the partition, hardened once and placed four times as
+  ``u_cluster0`` to ``u_cluster3``,
+* ``npu_tile``, the top, which holds the global buffer, its crossbar, the
+  reduction across partitions, the stream engines, the register block and the
+  layer sequencer.
+
+The pins, registers and formats are given in the interface document, and the
+ports and timing between the units in the units document. The testbench and
+its runs are described in the verification document, and the constraints in
+the constraints document.
+
+Dataflow
+--------
+
+The array of each partition has 4 rows and ``COLS`` = 4 columns of PEs and is
+row stationary. Column ``j`` computes output row ``4*g + j`` of row group
+``g``. PE row ``r`` holds the filter rows of local input channel ``m = r``,
+one for each kernel row ``kr``, so that a PE holds ``q`` = 3 (channel, kernel
+row) pairs for ``p`` = 2 output channels: 18 INT8 weights. It also holds one
+window of three activations for each kernel row and two partial sums. A step
+is the work of one output position ``x`` for one output-channel pair and takes
+``p * q * 3`` = 18 cycles. At the end of a step the four partial sums of a
+column are added, and the column gives two sums, one for each channel of the
+pair, on consecutive cycles.
+
+The four partitions take interleaved quarters of the 16 input channels
+(channel ``c`` goes to partition ``c mod 4``) and run the same step commands
+in the same cycles, and the top adds their column sums. The loop nest,
+outermost first, is:
+
+1. row group ``g`` (4 output rows),
+2. output column ``x``,
+3. output-channel pair ``kp``,
+4. kernel row ``kr`` (with the input channel fixed by the PE row),
+5. kernel column ``kc``,
+6. output channel ``o`` within the pair.
+
+The activation windows therefore stay in the PEs for all output channels of
+one ``x`` (144 cycles at 16 output channels). During each step, the filter
+rows of the next pair are read from the filter SRAM into a shadow copy in the
+PEs (nine words a step), so that changing pairs costs no cycle. During each
+``x``, the words of column ``x + 2`` are sent to the shadow activations, and a
+shift at the end of ``x`` moves every window by one column.
+
+Outlier path
+~~~~~~~~~~~~
+
+A weight that does not fit INT8 holds 0 in the array and is carried, as an
+INT16 weight with its position, in a lane list. Each partition has two lanes,
+each with its own 64-entry list, an INT16 x INT8 multiplier and a copy of the
+activations of columns ``x - 1`` to ``x + 2``, captured from the same ifmap
+bus as the array. A lane makes one MAC a cycle, four for each entry (one for
+each output row). The lanes finish each output-channel pair together, add
+their partial corrections in registers, and write them once into the
+correction SRAM (256 x 32), which holds an address for each output (row,
+column slot, channel) of four column positions. ``column_fold`` reads the
+eight corrections of a step before its column sums arrive and adds them.
+
+A lane can work one column ahead of the array, once every word of the column
+after the next has arrived. This lets a lane absorb output-channel pairs that
+carry more outliers than average. When the corrections of a step are not
+ready by its MAC cycle 12, the partition raises ``sts_hold``, and the tile
+sequencer stops issuing MAC cycles to all four partitions at once, so their
+column sums stay aligned for the reduction.
+
+At 10% outliers, spread at random, each partition has about 58 entries at
+16 output channels, 29 a lane, and a lane needs about 116 of its 144 cycles
+at each ``x``. A layer whose outliers in one partition do not fit two lists of
+64 runs as several layers over groups of output channels.
+
+Top
+~~~
+
+The global buffer holds eight banks of 256 x 64 bits. Ifmap words are read
+through the crossbar to the partitions, 24 reads for each column, each word
+going to two partitions. The reduction adds the four partitions' column sums,
+requantizes them to INT8 and assembles each step's eight results into one
+word, which it writes into the global buffer. One layer's ofmap is then the
+next layer's ifmap without a transpose. The stream engines load the global
+buffer, the filter SRAMs and the lane lists from the fabric's read stream and
+drain the global buffer to the write stream, two words a beat.
+
+Pipeline bounds
+---------------
+
+Two pipeline bounds are fixed by the requirements.
+
+The global-buffer read passes the bank select and the crossbar into the
+crossbar's output register in the cycle after the SRAM access, with no
+register between. The path is the SRAM's clock-to-output (218 ps, plus 10%
+because the SRAM has a typical view only), an 8:1 bank select, a 2:1 half
+select and at most 120 um of wire, about 400 ps in all. The banks therefore
+stand within 120 um of that register.
+
+A partition's column sum reaches its global-buffer write in at most 10
+cycles from the partition's ``col_`` register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - top input register
+     - 1
+   * - 4-way adder tree
+     - 1
+   * - requantization (multiply over two cycles, round, shift, ReLU,
+       saturation)
+     - 3
+   * - word assembly (the two channels arrive on consecutive cycles)
+     - 2
+   * - write request
+     - 1
+   * - bank wait (reduction writes have the first priority)
+     - at most 1
+   * - total
+     - 9
+
+An assertion in ``reduce_tree`` checks this bound in every testbench run.
+
+Throughput
+----------
+
+The reference layer (16 x 16 ifmap, 16 input and 16 output channels, 3x3,
+stride 1, same padding) has 589,824 MACs, or 9,216 cycles at 64 MACs a cycle.
+The requirement of 85% allows 10,842 cycles, that is 54.4 MACs a cycle. The
+overheads are the column preload at the start of each row group (two columns
+of 24 reads), the shift between columns and the holds. The testbench measures
+the layer from its start command to its done interrupt with operands already
+in the global buffer and the filter SRAMs and prints ``FIGURE
+macs_per_cycle``.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` is the SoC's divide-by-two of ``core_clk``, and both are timed
+together with aligned rising edges, so paths between the register block and
+the core are single-cycle paths of 0.937 ns without synchronizers. The
+``cfg_clk`` tree is balanced to the ``core_clk`` tree at the register block.
+Because the core does not know the phase of ``cfg_clk``, commands cross as
+toggles and events as levels that software clears.
+
+Each reset pin passes a two-flop synchronizer in its own domain, and every
+other register has a synchronous reset, because ASAP7's scan flops have no
+asynchronous clear. Every clock gate's enable includes its domain's reset, so
+that gated registers see clock edges during reset. What each reset does alone
+is given in the interface document.
+
+Test
+~~~~
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode ``shift``
+holds both at 1 with both clocks at 100 MHz. Scan is full scan with SDFH
+flops, whose only output is inverted, so each chain inverts at every stage.
+``pe_cluster`` has four chains. On ``npu_tile``, chain ``k`` (0 to 3) passes
+chain ``k`` of ``u_cluster0`` to ``u_cluster3`` in turn, chains 4 to 6 hold
+the top's ``core_clk`` registers and chain 7 its ``cfg_clk`` registers.
+Every PE, lane and global-buffer bank has its own clock gate, and
+``test_mode`` forces every gate open.
+
+Floorplans
+----------
+
+Partition
+~~~~~~~~~
+
+The partition is about 115 x 96 um, an outline of 1.2:1 at 56% utilization
+(standard cells, taps and macros over the core, after placement with scan
+flops and before the clock tree). Every signal pin is on the south edge on
+M5, with ``core_clk`` at its middle and the ``xb_`` and ``col_`` pins toward
+the east end. The filter SRAM stands against the west edge, mirrored so that
+its pins face the array. The correction SRAM and the two lane SRAMs stand
+against the east edge with their pins facing west, and ``column_fold`` lies
+at the south-east corner under the ``col_`` pins. The PE array fills the
+middle. Macro halos are 2 um. The grid has M1 and M2 rails and M5 and M6
+straps, and the M6 straps are the supply pins. Signals route on M2 to M6.
+
+Tile
+~~~~
+
+The four partitions stand in one row along the north edge with at most 12 um
+of plain channel between them, ``u_cluster0`` and ``u_cluster1`` at R0 and
+``u_cluster2`` and ``u_cluster3`` mirrored, so that every partition's
+``xb_`` and ``col_`` pins face the centre. A band about 55 um tall along the
+south edge holds the top's logic and the eight banks, in two groups of four
+either side of the centre, in pairs that face each other across a shared pin
+channel. The crossbar, the reduction and the stream engines sit at the
+centre, under the boundary between ``u_cluster1`` and ``u_cluster2``. The
+``rd_`` and ``wr_`` pins and ``core_clk`` are at the middle of the south edge,
+and the AXI4-Lite pins, ``irq``, ``cfg_clk`` and ``cfg_rst_n`` on the west
+edge. The tile is about 490 x 155 um.
+
+Power
+~~~~~
+
+The tile is fed from VDD and VSS bumps on a 50 um pitch for each rail, the
+VSS lattice offset by 25 um in x and y from the VDD lattice, whose first bump
+is at (25, 25) um. Each bump is a 16 um square pad, and at least two M9 straps
+of its rail pass under every pad. M7 straps join the partitions' M6 pins and
+the band's grid. M8 and M9 carry only power. The static drop limit of 3% at
+1.25 times peak power is 2.4% at the peak workload's power, shared as 0.5%
+for the partition and 1.9% for the tile.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - partition core
+     - about 11,000 um2
+     - about 6,100 um2 of cells and macros at 56%
+   * - partition macros
+     - 1,229 um2
+     - 16.72 x 42 + 8.36 x 42 + 2 x 14.63 x 6 um
+   * - filter SRAM use
+     - 72 of 256 words
+     - 576 bytes at 16 output channels
+   * - lane list use
+     - about 29 of 64 entries
+     - 10% of 576 weights, split over two lanes
+   * - global buffer use
+     - 1,024 of 2,048 words
+     - 512 ifmap and 512 ofmap words for the reference layer
+   * - partition hold margin
+     - 6 ps
+     - kept for flat timing across both levels
+   * - placed setup margin
+     - 47 ps
+     - 5% of the period, with scan flops, clock gates, OCV and uncertainty

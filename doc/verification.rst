@@ -1,0 +1,251 @@
+Verification
+============
+
+The tile is verified at its pins by one self-checking testbench,
+``tb/npu_tile_tb.sv`` (module ``npu_tile_tb``), against a reference model
+written in Python from the interface document. The bench holds no arithmetic
+of its own. Every layer, memory image and expected ofmap word comes from case
+files that the model writes into ``tests/cases/``, and the bench compares what
+the tile drains on its write stream with those words. A run is selected with
+plusargs and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the reason.
+
+Reference model
+---------------
+
+``model/npu_model.py`` computes a layer as the interface document defines it.
+It convolves the INT8 ifmap with the full weights, INT16 outliers included,
+and requantizes the 32-bit sums. From the same layer it builds the images that
+you load into the tile:
+
+* the ifmap words in the activation word format,
+* the filter SRAM image of each partition, with 0 in place of every outlier,
+* the lane lists of each partition, split between its two lanes so that every
+  output-channel pair is balanced, in ascending order of ``k div 2``,
+* the expected ofmap words.
+
+The model checks itself by rebuilding every sum from those images alone (the
+INT8 products of each partition's filter bytes plus the corrections of both
+lanes) and comparing the result with the direct convolution. Run
+``python3 model/npu_model.py`` for this check, the requantization examples and
+the figures of the reference layer (589,824 MACs, 9,216 cycles at 64 MACs a
+cycle, 10,842 cycles allowed).
+
+Outliers are drawn with magnitudes from 129 to 2,047, and one in ten from
+2,048 to 32,767. ``SCALE`` and ``SHIFT`` of a random case map the 90th
+percentile of the absolute sums to 100, so that most outputs spread over the
+INT8 range and the largest saturate.
+
+Cases
+-----
+
+``python3 model/gen_cases.py`` rewrites every file in ``tests/cases/`` and
+prints the spread of each case's outputs. Commit the files together with any
+change of the model or the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - layer
+     - purpose
+   * - ``workload_seed1``, ``workload_seed2``
+     - 16 x 16, K = 16, 10% outliers at random
+     - reference workload
+   * - ``chain_first``, ``chain_second``
+     - 6 x 8, K = 16 with ReLU, then K = 8 on its ofmap
+     - chained layers
+   * - ``small``
+     - 8 x 4, K = 4, 10% outliers
+     - resets, backpressure and register runs
+   * - ``wide``
+     - 16 x 4, K = 8, 10% outliers
+     - bank contention
+   * - ``cluster``
+     - 8 x 4, K = 4, 24 of 72 weights of one pair in partition 0 are outliers
+     - holds for lane backlog, core reset during a hold
+   * - ``both_lanes``
+     - 8 x 4, K = 4, outputs whose corrections come from both lanes
+     - lane sum before the correction store
+   * - ``overflow``, ``pass_0``, ``pass_1``
+     - 8 x 4, K = 16, 129 outliers in channels 0 and 4, then two passes of K = 8
+     - list overflow and layers in passes
+   * - ``phase_a`` to ``phase_d``
+     - 2 to 7 columns, K = 2
+     - layers of different lengths
+   * - ``edge_small``, ``edge_extreme``
+     - ``SHIFT`` 0 with ReLU and unaligned bases, then one column, K = 6,
+       ``SHIFT`` 31 and INT16 extremes
+     - format edges
+
+A case file holds 128-bit rows as 32 hexadecimal digits, read with
+``$readmemh``. Its first line names the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - content
+   * - 0
+     - [31:0] number of loads, [63:32] first ofmap row, [95:64] ofmap words,
+       [127:96] MACs of the layer
+   * - 1
+     - [31:0] ``LAYER_SHAPE``, [63:32] ``IFMAP_BASE``, [95:64] ``OFMAP_BASE``,
+       [127:96] ``REQUANT``
+   * - one a load
+     - [31:0] ``LOAD_CTRL``, [63:32] first beat row, [95:64] beats
+   * - beats
+     - the read-stream beats of every load, in order
+   * - ofmap
+     - the expected ofmap words from ``OFMAP_BASE`` up, two a row, the lower
+       address in [63:0]
+
+Testbench
+---------
+
+The bench generates ``core_clk`` with the period given by ``+period_ns``
+(0.937 ns by default) and toggles ``cfg_clk`` at every rising edge of
+``core_clk``, so that both start together. ``scan_en``, ``test_mode`` and
+``scan_in`` are held at 0. The bench samples the tile's outputs at rising
+edges and drives its inputs at the following falling edge of ``core_clk``.
+
+A fabric model serves both streams. The read side offers the staged beats of
+a load, with random gaps if a run asks for them, and puts random data on
+``rd_data`` while ``rd_valid`` is low. The write side drives ``wr_ready``,
+with random gaps if asked, and compares every beat that it takes with a shadow
+of the global buffer. The shadow follows every buffer load and every layer,
+so any drained word can be checked, and a word that a core reset may have cut
+short is allowed its old or its new value. An AXI4-Lite master on ``cfg_clk``
+serves register accesses one write and one read at a time.
+
+These checks run in every cycle of every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - read stream
+     - ``rd_ready`` is high outside a load (from the ``LOAD_START`` write
+       until 8 cycles after the beat with ``rd_last``)
+   * - write stream
+     - a beat arrives with no drain running, ``wr_last`` is wrong, a word
+       differs from the shadow, or a beat that waits for ``wr_ready`` changes
+   * - core reset
+     - ``rd_ready`` or ``wr_valid`` is high from the fourth ``core_clk`` edge
+       with ``core_rst_n`` low
+   * - register reset
+     - any AXI4-Lite ready or valid output, or ``irq``, is high from the
+       fourth ``cfg_clk`` edge with ``cfg_rst_n`` low
+   * - AXI4-Lite
+     - a response comes before its request was accepted, or a response that
+       waits for ``bready`` or ``rready`` changes
+   * - watchdog
+     - a run is still going after 30,000 ``core_clk`` cycles (40,000 for
+       ``core_reset`` and ``phases``, 60,000 for ``workload``)
+
+Runs
+----
+
+Run the bench from the project root. Select a run with ``+test=NAME``, and
+the workload case and the random gaps with ``+seed=N`` (1 by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what the run checks
+   * - ``+test=workload +seed=1``
+     - The reference layer from operands already loaded through the read
+       stream. Prints ``FIGURE macs_per_cycle``, fails below 54.4, reads
+       ``LAYER_CYCLES`` and checks the ofmap. Its activity is the peak
+       workload for power.
+   * - ``+test=workload +seed=2``
+     - The same with the second random layer.
+   * - ``+test=chained``
+     - Two layers, the ofmap of the first left in the buffer as the ifmap of
+       the second. Both ofmaps are checked.
+   * - ``+test=core_reset``
+     - The whole buffer is filled first. A core reset in mid-layer while a
+       load and a drain run, the status in reset, ``LAYER_START``,
+       ``LOAD_START`` and ``DRAIN_START`` refused with SLVERR and
+       ``START_ERROR``, a ``LAYER_START`` accepted in the first cycle after
+       the reset ends and its exact ofmap. Then a second core reset in
+       mid-layer with no start after it, no write-stream beat, ``STATUS`` 0,
+       the whole buffer drained and checked, and an exact rerun.
+   * - ``+test=cfg_reset``
+     - A register reset in mid-layer. A write and a read presented in the
+       first ``cfg_clk`` cycle after it are served, registers read their
+       reset values, the layer completes with ``irq`` low, ``LAYER_DONE``
+       reads 1, ``irq`` rises once ``IRQ_ENABLE`` is set again, and the ofmap
+       is exact.
+   * - ``+test=backpressure``
+     - Random gaps on ``rd_valid`` and ``wr_ready`` (40% each), beats offered
+       before any load is armed, a 40-cycle stall in mid-load and in
+       mid-drain, and the layer's ofmap.
+   * - ``+test=axi``
+     - ``ID``, ``CTRL`` reading 0, every RW field written and read back (once
+       with ``wstrb`` 0), unlisted addresses, a write and a read of one
+       register accepted together, multi-bit ``CTRL`` refused, W1C, ``irq``
+       against ``IRQ_ENABLE``, busy bits from the write response, refused
+       loads, drains and layers, held ``bready`` and ``rready``, and a layer
+       whose registers are rewritten while it runs.
+   * - ``+test=contention``
+     - A buffer load and a drain of words that the layer does not touch, both
+       run while the layer runs. A filter load during the layer is refused.
+       All words are checked.
+   * - ``+test=outliers``
+     - The ``cluster`` and ``both_lanes`` cases.
+   * - ``+test=list_overflow``
+     - A 65-entry lane list sets the list error of partition 0 and
+       ``LIST_ERROR``, and ``LAYER_START`` is refused. A core reset clears the
+       error and a reload of the lists clears it again. The same layer then
+       runs as two passes, both checked.
+   * - ``+test=phases``
+     - Four layers of different lengths, each started twice after different
+       delays. Each start gives exactly one layer and one interrupt, a second
+       start during the layer is refused, and ``LAYER_CYCLES`` must end on
+       both parities over the run.
+   * - ``+test=formats``
+     - ``SHIFT`` 0 with ReLU, unaligned ``IFMAP_BASE`` and odd ``OFMAP_BASE``,
+       a one-column layer with ``SHIFT`` 31, ``SCALE`` 65,535 and INT16
+       extremes, decoy lane lists replaced by the real ones, filter images
+       loaded in two parts, and a load and a drain that wrap around the end
+       of the buffer.
+
+Note that ``cfg_clk`` has only one phase relation to ``core_clk``, so a
+register write always lands on the same ``core_clk`` phase. The ``phases``
+run therefore varies the delay before each start and the length of each
+layer, and uses the parity of ``LAYER_CYCLES`` to show that layers ended on
+both phases.
+
+Throughput
+----------
+
+The workload run loads the ifmap, the four filter images and the eight lane
+lists through the read stream first. It then counts ``core_clk`` cycles from
+the rising edge that completes the ``LAYER_START`` write handshake to the
+rising edge after which ``irq`` is high for ``LAYER_DONE``, and prints the
+layer's MACs over that count with two decimals. This count includes the
+register path on both ends, so it is a few cycles longer than
+``LAYER_CYCLES``. The run fails if ``LAYER_CYCLES`` is larger than the count
+or shorter than the MACs over 64. It also prints ``FIGURE layer_start_ns``
+and ``FIGURE layer_end_ns``, which bound the layer for a power window.
+
+Limits of the bench
+-------------------
+
+The bench sees only the pins, so the following are not checked:
+
+* a W1C write in the very cycle in which the core sets the same bit,
+* the order in which the banks serve colliding requests (only the data is
+  checked),
+* whether the core reset of ``core_reset`` falls in a hold (the ``cluster``
+  case holds often, but the bench cannot see it),
+* wrap of a filter load around address 255.
+
+A requantized output changes only when a fault moves its sum by about one
+output step, ``2**SHIFT / SCALE``. In most random cases this step is 20,000 to
+30,000, one or two full-scale INT8 products, so an error in a single product
+of a single output can pass unseen. A datapath fault touches many outputs and
+shows. The ``edge_small`` case (step 1) and ``phase_a`` (step about 1,000)
+resolve single products.
