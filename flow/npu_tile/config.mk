@@ -1,0 +1,33 @@
+# Top setup
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = npu_tile
+export DESIGN_NICKNAME = npu_tile
+
+# Sources, with the partition as a hard macro from its abstract
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/npu_tile.sdc
+PARTITION_RESULTS = $(PROJECT_ROOT)/build/pe_cluster/results/asap7/pe_cluster/base
+export ADDITIONAL_LEFS += $(PARTITION_RESULTS)/pe_cluster.lef
+export ADDITIONAL_LIBS += $(PARTITION_RESULTS)/pe_cluster_slow.lib
+
+# Outline from the partition row and the band
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/npu_tile/outline.tcl
+export DIE_MARGIN = 1.08
+export PARTITION_CHANNEL = 4.32
+export BAND_STRIP = 9
+
+# Floorplan and grid
+export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/npu_tile/pdn.tcl
+export BANK_PIN_CHANNEL = 10
+export BAND_CENTRE_WIDTH = 40
+export STRAP_PITCH = 10
+
+# Routing layers
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,128 @@
+# Top floorplan
+
+source $::env(FLOW_LIB)/pins.tcl
+source $::env(FLOW_LIB)/macros.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# Place the partitions along the north edge
+# The east pair is mirrored so that every xb_ and col_ pin faces the centre.
+set partitions [macros_of pe_cluster 4]
+set x $core_x0
+set index 0
+foreach partition $partitions {
+  set orientation [expr {$index < 2 ? "R0" : "MY"}]
+  set y [expr {$core_y1 - [macro_height $partition]}]
+  place_macro -macro_name [$partition getName] -location [list $x $y] -orientation $orientation
+  set x [expr {$x + [macro_width $partition] + $::env(PARTITION_CHANNEL)}]
+  incr index
+}
+set band_top [expr {$core_y1 - [macro_height [lindex $partitions 0]]}]
+puts "Floorplan: partitions placed, band from $core_y0 to [format %.2f $band_top] um"
+
+# Place the banks in facing pairs
+# Each pair shares one pin channel, and neighbouring pairs stand back to back.
+set banks [macros_of fakeram_256x64 8]
+set bank_width [macro_width [lindex $banks 0]]
+set pair_width [expr {2 * $bank_width + $::env(BANK_PIN_CHANNEL)}]
+set west_edge [expr {$middle - $::env(BAND_CENTRE_WIDTH) / 2.0}]
+set east_edge [expr {$middle + $::env(BAND_CENTRE_WIDTH) / 2.0}]
+set pair_starts [list \
+  [expr {$west_edge - 2 * $pair_width - 2 * $halo}] \
+  [expr {$west_edge - $pair_width}] \
+  $east_edge \
+  [expr {$east_edge + $pair_width + 2 * $halo}]]
+set pair 0
+foreach start $pair_starts {
+  set west_bank [lindex $banks [expr {2 * $pair}]]
+  set east_bank [lindex $banks [expr {2 * $pair + 1}]]
+  set west_x [snap_to_site $start $core_x0]
+  set east_x [snap_to_site [expr {$start + $bank_width + $::env(BANK_PIN_CHANNEL)}] $core_x0]
+  place_macro -macro_name [$west_bank getName] -location [list $west_x $core_y0] -orientation MY -exact
+  place_macro -macro_name [$east_bank getName] -location [list $east_x $core_y0] -orientation R0 -exact
+  incr pair
+}
+puts "Floorplan: banks placed in four facing pairs"
+
+# Trace the bank read registers
+set read_registers {}
+set visited {}
+set frontier {}
+foreach bank $banks {
+  foreach iterm [$bank getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+for {set level 0} {$level < 16 && [llength $frontier] > 0} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[$sink isOutputSignal] || [dict exists $visited [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend read_registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Fence them between the bank groups, clear of the bank halos
+# They take the SRAM read in the cycle after the access, so their wires from the bank pins must stay short.
+# The fence is sized for the scan flops at half density and shared with no other cell.
+set fence_x0 [expr {$west_edge + $halo}]
+set fence_x1 [expr {$east_edge - $halo}]
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set scan_flop_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+set fence_height [snap_to_row [expr {$core_y0 + 2.0 * $scan_flop_area * [llength $read_registers] /
+  ($fence_x1 - $fence_x0)}] $core_y0]
+set region [odb::dbRegion_create $block bank_read_registers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [$core yMin] \
+  [expr {round($fence_x1 * $dbu)}] [expr {round($fence_height * $dbu)}]
+set fence [odb::dbGroup_create $region bank_read_registers]
+foreach register $read_registers {
+  $fence addInst $register
+}
+puts "Floorplan: [llength $read_registers] registers on the banks' read data fenced below $fence_height um"
+
+# Set the macro halos
+foreach macro [concat $partitions $banks] {
+  set_macro_halo -macro_name [$macro getName] -halo [list $halo $halo]
+}
+
+# Place clock and stream pins mid-south
+place_edge_pins south M5 [expr {$middle - 0.05}] [expr {$middle + 0.05}] core_clk
+set read_pins [ports_matching rd_*]
+set write_pins [ports_matching wr_*]
+place_edge_pins south M5 [expr {$middle - 1.0 - 0.192 * [llength $read_pins]}] [expr {$middle - 1.0}] $read_pins
+place_edge_pins south M5 [expr {$middle + 1.0}] [expr {$middle + 1.0 + 0.192 * [llength $write_pins]}] $write_pins
+
+# Place reset and scan pins
+set other_pins [ports_matching {core_rst_n scan_* test_mode}]
+set other_to [expr {$middle - 2.0 - 0.192 * [llength $read_pins]}]
+place_edge_pins south M5 [expr {$other_to - 0.384 * [llength $other_pins]}] $other_to $other_pins
+
+# Place register port pins west
+set register_pins [ports_matching {s_axil_* irq cfg_clk cfg_rst_n}]
+place_edge_pins west M4 [expr {$core_y0 + 1.0}] [expr {$band_top - 1.0}] $register_pins

@@ -1,0 +1,57 @@
+# Verification and sign-off targets
+
+JOBS ?= 6
+LEVELS = pe_cluster npu_tile
+BENCH_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv)) \
+                $(sort $(wildcard rtl/tile/*.sv)) $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v) \
+                $(wildcard tb/*.sv)
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/npu_tile.json'))['bench']['plusargs']))")
+
+# Regenerate the testbench cases from the model
+.PHONY: cases
+cases:
+	$(PYTHON) model/npu_model.py
+	$(PYTHON) model/gen_cases.py
+
+# Build the testbench and run every run of it on the RTL
+.PHONY: bench
+bench: build/bench/obj/npu_tile_tb
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=build/bench/$$(echo $$run | tr ',+=' '_  ' | tr -d ' ').log; \
+	  build/bench/obj/npu_tile_tb $$args +period_ns=0.937 > $$log 2>&1; \
+	  if tail -n 5 $$log | grep -q '^BENCH PASS'; then echo "bench: $$args passed"; \
+	  else echo "bench: $$args FAILED, see $$log"; exit 1; fi; \
+	done
+
+build/bench/obj/npu_tile_tb: $(BENCH_SOURCES)
+	@mkdir -p build/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module npu_tile_tb \
+	  -j 4 --Mdir build/bench/obj -o npu_tile_tb $(BENCH_SOURCES) > build/bench/build.log 2>&1 \
+	  || (tail -n 20 build/bench/build.log; exit 1)
+
+# Compare the locked limits
+.PHONY: lock
+lock:
+	signoff lock
+
+# Sign-off checks of the sources at both levels
+.PHONY: signoff-function
+signoff-function:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	    --out build/signoff-ci/$$level.function || exit 1; \
+	done
+
+# Constraints and taps of each level before routing
+.PHONY: signoff-early
+signoff-early: ci-flow synth-npu_tile
+	signoff run signoff/pe_cluster.toml -j $(JOBS) --out build/signoff-ci/pe_cluster.early \
+	  --early build/pe_cluster/results/asap7/pe_cluster/base/3_3_place_gp.odb
+	signoff run signoff/npu_tile.toml -j $(JOBS) --out build/signoff-ci/npu_tile.early \
+	  --early build/npu_tile/results/asap7/npu_tile/base/1_synth.v
+
+# What CI runs on every landing
+.PHONY: ci
+ci: lock signoff-function ci-flow signoff-early
+	$(PYTHON) scripts/check_floorplan.py pe_cluster --stage 3_3_place_gp

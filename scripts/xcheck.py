@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# Four-state check of the tile outputs
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "tests" / "xcheck" / "npu_tile_xcheck_tb.sv"
+TOP = "npu_tile_xcheck_tb"
+RUN_SECONDS = 600
+
+
+def fail(text):
+    print("xcheck: FAIL %s" % text, flush=True)
+    sys.exit(1)
+
+
+def cast_enum_conditionals(path, out_dir):
+    # Icarus refuses a conditional between two labels of one enum assigned to a variable of that enum, although
+    # the language allows it. Compile a copy with an explicit cast instead of changing the RTL.
+    text = path.read_text()
+    enums = re.findall(r"typedef\s+enum\b[^;{]*\{[^}]*\}\s*(\w+)\s*;", text)
+    variables = {}
+    for name in enums:
+        for variable in re.findall(r"^\s*%s\s+(\w+)\s*;" % name, text, re.MULTILINE):
+            variables[variable] = name
+    count = 0
+
+    def cast(match):
+        nonlocal count
+        count += 1
+        return "%s%s <= %s'(%s);" % (match.group(1), match.group(2), variables[match.group(2)], match.group(3))
+
+    if variables:
+        pattern = r"^(\s*)(%s)\s*<=\s*(\([^;]*\)\s*\?\s*\w+\s*:\s*\w+)\s*;" % "|".join(variables)
+        text = re.sub(pattern, cast, text, flags=re.MULTILINE)
+    if count == 0:
+        return path
+    copy = out_dir / "rtl" / path.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text)
+    print("xcheck: %s compiled from a copy with %d enum conditional(s) cast" % (path.relative_to(ROOT), count),
+          flush=True)
+    return copy
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the four-state check of npu_tile in Icarus Verilog")
+    parser.add_argument("--define", action="append", default=[], help="NAME or NAME=VALUE for the compiler")
+    parser.add_argument("--model", action="append", default=[], type=Path,
+                        help="a file that replaces the model of the same name in sim/")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "xcheck")
+    args = parser.parse_args()
+    out_dir = args.out.resolve()
+    out_dir.mkdir(parents=True, exist_ok=True)
+
+    # Find the simulator
+    compiler = shutil.which("iverilog")
+    runner = shutil.which("vvp")
+    if not compiler or not runner:
+        fail("iverilog or vvp not found on PATH")
+
+    # Collect the sources
+    rtl = []
+    for group in ("common", "cluster", "tile"):
+        rtl += sorted((ROOT / "rtl" / group).glob("*.sv"))
+    models = sorted((ROOT / "sim" / "models").glob("*.v")) + sorted((ROOT / "sim" / "cells").glob("*.v"))
+    for replacement in args.model:
+        if not replacement.is_file():
+            fail("model %s does not exist" % replacement)
+        matches = [model for model in models if model.name == replacement.name]
+        if not matches:
+            fail("no model in sim/ is named %s" % replacement.name)
+        models[models.index(matches[0])] = replacement.resolve()
+        print("xcheck: model %s replaced by %s" % (replacement.name, replacement), flush=True)
+    sources = [cast_enum_conditionals(path, out_dir) for path in rtl] + models + [BENCH]
+
+    # Compile
+    image = out_dir / "npu_tile_xcheck.vvp"
+    command = [compiler, "-g2012", "-gno-assertions", "-s", TOP, "-o", str(image)]
+    command += ["-D" + define for define in args.define]
+    command += [str(source) for source in sources]
+    print("xcheck: compiling %d files with %s" % (len(sources), Path(compiler).name), flush=True)
+    if image.exists():
+        image.unlink()
+    build = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    messages = (build.stdout + build.stderr).splitlines()
+    (out_dir / "build.log").write_text("\n".join(messages) + "\n")
+
+    # Constant selects in always_comb only widen the sensitivity list, which changes no result.
+    partial = [line for line in messages if "constant selects in always_* processes" in line]
+    others = [line for line in messages if line not in partial]
+    if partial:
+        print("xcheck: %d notes on constant selects in always_* processes, see %s"
+              % (len(partial), out_dir / "build.log"), flush=True)
+    for line in others:
+        print("xcheck: %s" % line, flush=True)
+    if build.returncode != 0 or not image.exists():
+        fail("compilation failed, see %s" % (out_dir / "build.log"))
+
+    # Run and echo the progress
+    print("xcheck: running %s" % TOP, flush=True)
+    started = time.time()
+    results = []
+    unknowns = []
+    log_lines = []
+    process = subprocess.Popen([runner, "-n", str(image)], cwd=ROOT, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    try:
+        for line in process.stdout:
+            line = line.rstrip("\n")
+            log_lines.append(line)
+            print("  %s" % line, flush=True)
+            if line.startswith("XCHECK UNKNOWN"):
+                unknowns.append(line)
+            elif line.startswith("XCHECK PASS") or line.startswith("XCHECK FAIL"):
+                results.append(line)
+            if time.time() - started > RUN_SECONDS:
+                process.kill()
+                fail("simulation still running after %d s" % RUN_SECONDS)
+        process.wait()
+    finally:
+        (out_dir / "run.log").write_text("\n".join(log_lines) + "\n")
+
+    # Decide
+    if not results:
+        fail("no result line from the simulation (exit code %d), see %s" % (process.returncode,
+                                                                           out_dir / "run.log"))
+    for line in unknowns:
+        print("xcheck: unknown %s" % line[len("XCHECK UNKNOWN "):], flush=True)
+    if results[-1].startswith("XCHECK PASS") and not unknowns and process.returncode == 0:
+        print("xcheck: PASS %s" % results[-1][len("XCHECK PASS "):], flush=True)
+        return 0
+    fail(re.sub(r"^XCHECK (PASS|FAIL) ", "", results[-1]))
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
