@@ -77,14 +77,15 @@ The step index of a MAC cycle is ``t = 6*mac_pair + 2*mac_tap + mac_och``
     output logic [COLS*32-1:0] sum_data
   );
 
-PE ``(r, j)`` (row ``r`` = local channel ``m``, column ``j``) holds, for each
-kernel row ``kr`` (its pair ``i``), a window of three activations
-(``x-1``, ``x``, ``x+1``) and one shadow activation, and 18 live and 18
-shadow weights. Its activation for pair ``kr`` is image row
-``4*g + j + kr - 1``, taken from the ifmap word with ``ifm_tag[1:0] == r`` and
-row source 0 byte 3 (``j + kr - 1 == -1``), row source 1 byte ``j + kr - 1``,
-or row source 2 byte 0 (``j + kr - 1 == 4``). An ifmap word is written into the
-shadows at the end of its cycle. ``win_shift`` moves ``x`` to ``x-1``,
+PE ``(r, j)`` (row ``r`` = local channel ``m``, column ``j``) holds a window
+of three activations (``x-1``, ``x``, ``x+1``) of image row ``4*g + j`` of
+channel ``m``, one shadow activation, and 18 live and 18 shadow weights. For
+kernel row ``kr`` it reads image row ``4*g + j + kr - 1``, which is its own
+window (``kr`` = 1) or the window of the PE above or below it in the same
+channel. The array holds the two edge windows, rows ``4*g - 1`` (row source
+0, byte 3) and ``4*g + 4`` (row source 2, byte 0), for each channel. An ifmap
+word with ``ifm_tag[1:0] == r`` and row source 1 writes byte ``j`` into the
+shadow of PE ``(r, j)`` at the end of its cycle. ``win_shift`` moves ``x`` to ``x-1``,
 ``x+1`` to ``x`` and the shadow to ``x+1`` at the end of its cycle.
 ``win_clear`` zeroes windows and shadows. A shift never shares a cycle with a
 MAC cycle, and operands are taken from the windows in the MAC cycle itself.
@@ -96,8 +97,8 @@ MAC cycle, the two partial sums of each PE go down the column adder, and
 ``pe_array`` presents the column sums of channel 0 and then channel 1 on two
 consecutive cycles with ``sum_valid``, ``sum_och`` and the step's
 ``mac_tag`` as ``sum_tag``. ``sum_data`` holds each column's sum sign-extended
-to 32 bits. The sum of channel 0 appears at most six cycles after the
-``mac_last`` cycle; the exact latency is fixed and stated in the module.
+to 32 bits. The sum of channel 0 appears five cycles after the ``mac_last``
+cycle.
 
 Filter word ``flt_index`` (0 to 8) carries weights ``8*flt_index`` to
 ``8*flt_index + 7`` of the pair's 72-byte image, byte ``n`` of the word being

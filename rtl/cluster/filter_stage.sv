@@ -3,7 +3,10 @@
 module filter_stage (
   input  logic        clk,
   input  logic        rst_n,
+  // The stage has no clock gate, so test_mode is unused
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        load_valid,
   input  logic [7:0]  load_addr,
   input  logic [63:0] load_data,

@@ -1,6 +1,6 @@
 // Processing element
 
-module pe #(parameter int OFFSET = 0) (
+module pe #(parameter int FIRST_LANE = 0) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -22,6 +22,10 @@ module pe #(parameter int OFFSET = 0) (
   output logic [23:0]  psum
 );
 
+  function automatic logic [14:0] majority(logic [14:0] a, logic [14:0] b, logic [14:0] c);
+    return (a & b) | (c & (a | b));
+  endfunction
+
   logic [2:0]         shadow_gclk;
   logic               live_gclk;
   logic               window_gclk;
@@ -34,16 +38,32 @@ module pe #(parameter int OFFSET = 0) (
   logic [71:0]        rows;
   logic [7:0]         weight_pick;
   logic [7:0]         activation_pick;
-  logic signed [7:0]  weight_operand;
-  logic signed [7:0]  activation_operand;
-  logic signed [15:0] product;
-  logic [23:0]        psum_back;
-  logic [23:0]        psum_sum;
+  logic [8:0]         weight_bits;
+  logic [7:0]         activation_operand;
+  logic [3:0]         digit_negative;
+  logic [3:0]         digit_one;
+  logic [3:0]         digit_two;
+  logic [3:0][8:0]    partial;
+  logic [15:0]        negate;
+  logic [3:0][15:0]   placed;
+  logic [15:0]        first_sum;
+  logic [15:0]        first_carry;
+  logic [15:0]        second_sum;
+  logic [15:0]        second_carry;
+  logic [15:0]        third_sum;
+  logic [15:0]        third_carry;
+  logic [15:0]        product;
+  logic [16:0]        low_sum;
+  logic [7:0]         high_step;
+  logic [7:0]         back_high;
+  logic [15:0]        back_low;
+  logic               back_carry;
+  logic               back_sign;
 
-  // Load the weight shadow, one group for each filter word
+  // Load the weight shadow, one group for each of the row's three filter words
   for (genvar g = 0; g < 3; g++) begin : g_shadow
-    localparam int First = (g == 0) ? 0 : 8*g - OFFSET;
-    localparam int Last = (g == 2) ? 17 : 8*g + 7 - OFFSET;
+    localparam int First = (g == 0) ? 0 : 8*g - FIRST_LANE;
+    localparam int Last = (g == 2) ? 17 : 8*g + 7 - FIRST_LANE;
 
     logic [8*(Last-First)+7:0] group;
 
@@ -124,7 +144,7 @@ module pe #(parameter int OFFSET = 0) (
       activation_pick = activation_pick | (rows[8*i +: 8] & {8{activation_select[i]}});
   end
 
-  // Register the operands and the product
+  // Register the activation and the weight as radix-4 digits
   clock_gate u_multiply_gate (
     .clk       (clk),
     .enable    (multiply || !rst_n),
@@ -134,14 +154,53 @@ module pe #(parameter int OFFSET = 0) (
 
   always_ff @(posedge multiply_gclk) begin
     if (!rst_n) begin
-      weight_operand <= '0;
       activation_operand <= '0;
-      product <= '0;
+      digit_negative <= '0;
+      digit_one <= '0;
+      digit_two <= '0;
     end else begin
-      weight_operand <= weight_pick;
       activation_operand <= activation_pick;
-      product <= 16'(activation_operand) * 16'(weight_operand);
+      for (int i = 0; i < 4; i++) begin
+        digit_negative[i] <= weight_bits[2*i+2] && !(weight_bits[2*i+1] && weight_bits[2*i]);
+        digit_one[i] <= weight_bits[2*i+1] ^ weight_bits[2*i];
+        digit_two[i] <= weight_bits[2*i+2] ? !(weight_bits[2*i+1] || weight_bits[2*i])
+                                           : weight_bits[2*i+1] && weight_bits[2*i];
+      end
     end
+  end
+
+  assign weight_bits = {weight_pick, 1'b0};
+
+  // Form the partial products
+  for (genvar i = 0; i < 4; i++) begin : g_partial
+    logic [8:0] magnitude;
+
+    assign magnitude = digit_two[i] ? {activation_operand, 1'b0}
+                     : (digit_one[i] ? {activation_operand[7], activation_operand} : 9'd0);
+    assign partial[i] = digit_negative[i] ? ~magnitude : magnitude;
+  end
+
+  // Compress the partial products and the negation bits
+  assign negate = {9'd0, digit_negative[3], 1'b0, digit_negative[2], 1'b0, digit_negative[1], 1'b0,
+                   digit_negative[0]};
+
+  for (genvar i = 0; i < 4; i++) begin : g_place
+    assign placed[i] = 16'(signed'(partial[i])) << (2*i);
+  end
+
+  assign first_sum = placed[0] ^ placed[1] ^ placed[2];
+  assign first_carry = {majority(placed[0][14:0], placed[1][14:0], placed[2][14:0]), 1'b0};
+  assign second_sum = first_sum ^ first_carry ^ placed[3];
+  assign second_carry = {majority(first_sum[14:0], first_carry[14:0], placed[3][14:0]), 1'b0};
+  assign third_sum = second_sum ^ second_carry ^ negate;
+  assign third_carry = {majority(second_sum[14:0], second_carry[14:0], negate[14:0]), 1'b0};
+
+  // Multiply
+  always_ff @(posedge multiply_gclk) begin
+    if (!rst_n)
+      product <= '0;
+    else
+      product <= third_sum + third_carry;
   end
 
   // Steps alternate between channel 0 and 1, so the two partial sums take
@@ -154,15 +213,25 @@ module pe #(parameter int OFFSET = 0) (
     .gclk      (psum_gclk)
   );
 
-  assign psum_sum = (restart ? 24'd0 : psum) + 24'(product);
+  // Add the product to the low 16 bits only, so the accumulate path stays short.
+  // The carry and the product's sign wait in the back register and reach the
+  // high byte as the sum moves to the front.
+  assign low_sum = restart ? {1'b0, product} : {1'b0, psum[15:0]} + {1'b0, product};
+  assign high_step = {{7{back_sign && !back_carry}}, back_sign ^ back_carry};
 
   always_ff @(posedge psum_gclk) begin
     if (!rst_n) begin
       psum <= '0;
-      psum_back <= '0;
+      back_high <= '0;
+      back_low <= '0;
+      back_carry <= 1'b0;
+      back_sign <= 1'b0;
     end else begin
-      psum <= psum_back;
-      psum_back <= psum_sum;
+      psum <= {back_high + high_step, back_low};
+      back_high <= restart ? 8'd0 : psum[23:16];
+      back_low <= low_sum[15:0];
+      back_carry <= low_sum[16];
+      back_sign <= product[15];
     end
   end
 

@@ -46,9 +46,13 @@ module pe_array #(parameter int COLS = 4) (
       return offset - 4;
   endfunction
 
+  function automatic logic [24:0] majority(logic [24:0] a, logic [24:0] b, logic [24:0] c);
+    return (a & b) | (c & (a | b));
+  endfunction
+
   logic                       mac_delayed;
   logic                       first_delayed;
-  logic [2:0]                 last_delayed;
+  logic [3:0]                 last_delayed;
   logic                       multiply;
   logic                       rotate;
   logic                       restart;
@@ -64,7 +68,9 @@ module pe_array #(parameter int COLS = 4) (
   logic [ROWS-1:0][1:0][23:0] edge_window;
   logic                       edge_gclk;
   logic [23:0]                psum [ROWS][COLS];
-  logic [COLS*32-1:0]         column_sums;
+  logic [COLS-1:0][25:0]      partial_sum;
+  logic [COLS-1:0][25:0]      partial_carry;
+  logic                       compress_gclk;
   logic                       sum_load;
   logic                       sum_gclk;
 
@@ -79,7 +85,7 @@ module pe_array #(parameter int COLS = 4) (
     end else begin
       mac_delayed <= mac_valid;
       first_delayed <= mac_pair == 2'd0 && mac_tap == 2'd0;
-      last_delayed <= {last_delayed[1:0], mac_valid && mac_last};
+      last_delayed <= {last_delayed[2:0], mac_valid && mac_last};
       rotate <= mac_delayed || last_delayed[1];
       restart <= first_delayed;
     end
@@ -96,7 +102,9 @@ module pe_array #(parameter int COLS = 4) (
     assign activation_select[i] = mac_pair == 2'(i / 3) && mac_tap == 2'(i % 3);
   end
 
-  // Route each image row to its window
+  // Each PE keeps the window of its own image row (4*g + j) and reads those of
+  // its two neighbours, so every image row is held once. The array keeps the
+  // rows just above and below the group itself.
   for (genvar r = 0; r < ROWS; r++) begin : g_window_row
     for (genvar s = 0; s < 3; s++) begin : g_source
       assign ifm_hit[r][s] = ifm_valid && ifm_tag == 4'(4*s + r);
@@ -161,7 +169,7 @@ module pe_array #(parameter int COLS = 4) (
     assign window[r][COLS+1] = edge_window[r][1];
 
     for (genvar j = 0; j < COLS; j++) begin : g_column
-      pe #(.OFFSET((18*r) % 8)) u_pe (
+      pe #(.FIRST_LANE((18*r) % 8)) u_pe (
         .clk               (clk),
         .rst_n             (rst_n),
         .test_mode         (test_mode),
@@ -185,19 +193,41 @@ module pe_array #(parameter int COLS = 4) (
     end
   end
 
-  // Add down the columns
-  for (genvar j = 0; j < COLS; j++) begin : g_column_sum
-    logic signed [25:0] total;
+  // Compress the four rows of each column into a sum and a carry word
+  clock_gate u_compress_gate (
+    .clk       (clk),
+    .enable    (last_delayed[2] || last_delayed[3] || !rst_n),
+    .test_mode (test_mode),
+    .gclk      (compress_gclk)
+  );
 
-    assign total = 26'(signed'(psum[0][j])) + 26'(signed'(psum[1][j]))
-                 + 26'(signed'(psum[2][j])) + 26'(signed'(psum[3][j]));
-    assign column_sums[32*j +: 32] = 32'(total);
+  for (genvar j = 0; j < COLS; j++) begin : g_compress
+    logic [25:0] row [4];
+    logic [25:0] first_sum;
+    logic [25:0] first_carry;
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_extend
+      assign row[r] = 26'(signed'(psum[r][j]));
+    end
+
+    assign first_sum = row[0] ^ row[1] ^ row[2];
+    assign first_carry = {majority(row[0][24:0], row[1][24:0], row[2][24:0]), 1'b0};
+
+    always_ff @(posedge compress_gclk) begin
+      if (!rst_n) begin
+        partial_sum[j] <= '0;
+        partial_carry[j] <= '0;
+      end else begin
+        partial_sum[j] <= first_sum ^ first_carry ^ row[3];
+        partial_carry[j] <= {majority(first_sum[24:0], first_carry[24:0], row[3][24:0]), 1'b0};
+      end
+    end
   end
 
-  // Channel 0 sums leave 4 cycles after the mac_last cycle and channel 1 sums
+  // Channel 0 sums leave 5 cycles after the mac_last cycle and channel 1 sums
   // one cycle later. The front partial sums hold each channel for exactly the
-  // cycle in which it is loaded here.
-  assign sum_load = last_delayed[2] || (sum_valid && !sum_och);
+  // cycle in which the compressor takes it.
+  assign sum_load = last_delayed[3] || (sum_valid && !sum_och);
 
   clock_gate u_sum_gate (
     .clk       (clk),
@@ -206,11 +236,13 @@ module pe_array #(parameter int COLS = 4) (
     .gclk      (sum_gclk)
   );
 
-  always_ff @(posedge sum_gclk) begin
-    if (!rst_n)
-      sum_data <= '0;
-    else
-      sum_data <= column_sums;
+  for (genvar j = 0; j < COLS; j++) begin : g_column_sum
+    always_ff @(posedge sum_gclk) begin
+      if (!rst_n)
+        sum_data[32*j +: 32] <= '0;
+      else
+        sum_data[32*j +: 32] <= 32'(signed'(partial_sum[j] + partial_carry[j]));
+    end
   end
 
   // Present the channels in turn
