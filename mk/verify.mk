@@ -55,3 +55,8 @@ signoff-early: ci-flow synth-npu_tile
 .PHONY: ci
 ci: lock signoff-function ci-flow signoff-early
 	$(PYTHON) scripts/check_floorplan.py pe_cluster --stage 3_3_place_gp
+
+# Four-state check of the tile outputs in Icarus
+.PHONY: xcheck
+xcheck:
+	$(PYTHON) scripts/xcheck.py

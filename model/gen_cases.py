@@ -192,6 +192,17 @@ def build_cases():
     cases.append(Case("cluster_no_lists", "The clustered layer with its lane lists emptied by a core reset",
                       after_reset, 7))
 
+    # Cluster outliers in pair 1 right after another layer
+    # Run it after cluster, whose lanes end a column ahead, so that the second step of this layer waits for
+    # corrections while the previous layer's last ones are still held in the partition.
+    rng = np.random.default_rng(18)
+    ifmap, weights = model.random_layer(rng, 4, 1, 4, 0.0)
+    pair_cluster(rng, weights, 1, 1, 16)
+    late = Case("cluster_late", "Outliers clustered after a layer: 16 of 72 in partition 1 pair 1, none in pair 0",
+                requantized(model.Layer(ifmap, weights)), 18)
+    late.invalid_share = 0.25
+    cases.append(late)
+
     # One output with corrections from both lanes
     rng = np.random.default_rng(8)
     ifmap, weights = model.random_layer(rng, 8, 1, 4, 0.0)

@@ -2,51 +2,25 @@
 # Four-state check of the tile outputs
 
 import argparse
+import queue
 import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "xcheck" / "npu_tile_xcheck_tb.sv"
 TOP = "npu_tile_xcheck_tb"
-RUN_SECONDS = 600
+RUN_SECONDS = 300
+OLDEST_ICARUS = 13
 
 
 def fail(text):
     print("xcheck: FAIL %s" % text, flush=True)
     sys.exit(1)
-
-
-def cast_enum_conditionals(path, out_dir):
-    # Icarus refuses a conditional between two labels of one enum assigned to a variable of that enum, although
-    # the language allows it. Compile a copy with an explicit cast instead of changing the RTL.
-    text = path.read_text()
-    enums = re.findall(r"typedef\s+enum\b[^;{]*\{[^}]*\}\s*(\w+)\s*;", text)
-    variables = {}
-    for name in enums:
-        for variable in re.findall(r"^\s*%s\s+(\w+)\s*;" % name, text, re.MULTILINE):
-            variables[variable] = name
-    count = 0
-
-    def cast(match):
-        nonlocal count
-        count += 1
-        return "%s%s <= %s'(%s);" % (match.group(1), match.group(2), variables[match.group(2)], match.group(3))
-
-    if variables:
-        pattern = r"^(\s*)(%s)\s*<=\s*(\([^;]*\)\s*\?\s*\w+\s*:\s*\w+)\s*;" % "|".join(variables)
-        text = re.sub(pattern, cast, text, flags=re.MULTILINE)
-    if count == 0:
-        return path
-    copy = out_dir / "rtl" / path.name
-    copy.parent.mkdir(parents=True, exist_ok=True)
-    copy.write_text(text)
-    print("xcheck: %s compiled from a copy with %d enum conditional(s) cast" % (path.relative_to(ROOT), count),
-          flush=True)
-    return copy
 
 
 def main():
@@ -65,6 +39,13 @@ def main():
     if not compiler or not runner:
         fail("iverilog or vvp not found on PATH")
 
+    # Icarus 12 compiles the tile but stays at time 0, so refuse it instead of waiting for the timeout.
+    banner = subprocess.run([compiler, "-V"], capture_output=True, text=True).stdout.splitlines()
+    version = re.search(r"version (\d+)\.(\d+)", banner[0] if banner else "")
+    if not version or int(version.group(1)) < OLDEST_ICARUS:
+        fail("%s is not Icarus Verilog %d or newer (%s)" % (compiler, OLDEST_ICARUS, banner[0] if banner else "no banner"))
+    print("xcheck: %s" % banner[0], flush=True)
+
     # Collect the sources
     rtl = []
     for group in ("common", "cluster", "tile"):
@@ -78,7 +59,7 @@ def main():
             fail("no model in sim/ is named %s" % replacement.name)
         models[models.index(matches[0])] = replacement.resolve()
         print("xcheck: model %s replaced by %s" % (replacement.name, replacement), flush=True)
-    sources = [cast_enum_conditionals(path, out_dir) for path in rtl] + models + [BENCH]
+    sources = rtl + models + [BENCH]
 
     # Compile
     image = out_dir / "npu_tile_xcheck.vvp"
@@ -111,18 +92,30 @@ def main():
     log_lines = []
     process = subprocess.Popen([runner, "-n", str(image)], cwd=ROOT, stdout=subprocess.PIPE,
                                stderr=subprocess.STDOUT, text=True)
+    lines = queue.Queue()
+
+    # Read the output in a thread, so that a simulator that prints nothing still meets the timeout.
+    def read_output():
+        for text in process.stdout:
+            lines.put(text.rstrip("\n"))
+        lines.put(None)
+
+    threading.Thread(target=read_output, daemon=True).start()
     try:
-        for line in process.stdout:
-            line = line.rstrip("\n")
+        while True:
+            try:
+                line = lines.get(timeout=max(0.1, started + RUN_SECONDS - time.time()))
+            except queue.Empty:
+                process.kill()
+                fail("simulation still running after %d s, see %s" % (RUN_SECONDS, out_dir / "run.log"))
+            if line is None:
+                break
             log_lines.append(line)
             print("  %s" % line, flush=True)
             if line.startswith("XCHECK UNKNOWN"):
                 unknowns.append(line)
             elif line.startswith("XCHECK PASS") or line.startswith("XCHECK FAIL"):
                 results.append(line)
-            if time.time() - started > RUN_SECONDS:
-                process.kill()
-                fail("simulation still running after %d s" % RUN_SECONDS)
         process.wait()
     finally:
         (out_dir / "run.log").write_text("\n".join(log_lines) + "\n")

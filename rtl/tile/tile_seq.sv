@@ -253,7 +253,10 @@ module tile_seq (
       if (group_end) begin
         first_group <= 1'b0;
         groups_left <= groups_left - 8'd1;
-        phase <= (groups_left == 8'd0) ? PHASE_FINISH : PHASE_CLEAR;
+        if (groups_left == 8'd0)
+          phase <= PHASE_FINISH;
+        else
+          phase <= PHASE_CLEAR;
       end
     end
   end
