@@ -174,9 +174,9 @@ Floorplans
 Partition
 ~~~~~~~~~
 
-The partition is about 115 x 96 um, an outline of 1.2:1 at 56% utilization
-(standard cells, taps and macros over the core, after placement with scan
-flops and before the clock tree). Every signal pin is on the south edge on
+The partition is 145.6 x 121.5 um (run p4), an outline of 1.2:1 at 56%
+utilization (standard cells, taps and macros over the core, after placement
+with scan flops and before the clock tree). Every signal pin is on the south edge on
 M5, with ``core_clk`` at its middle and the ``xb_`` and ``col_`` pins toward
 the east end. The filter SRAM stands against the west edge, mirrored so that
 its pins face the array. The correction SRAM and the two lane SRAMs stand
@@ -198,7 +198,7 @@ channel. The crossbar, the reduction and the stream engines sit at the
 centre, under the boundary between ``u_cluster1`` and ``u_cluster2``. The
 ``rd_`` and ``wr_`` pins and ``core_clk`` are at the middle of the south edge,
 and the AXI4-Lite pins, ``irq``, ``cfg_clk`` and ``cfg_rst_n`` on the west
-edge. The tile is about 490 x 155 um.
+edge. The tile is 597 x 179 um (run t2).
 
 Power
 ~~~~~
@@ -211,6 +211,38 @@ the band's grid. M8 and M9 carry only power. The static drop limit of 3% at
 1.25 times peak power is 2.4% at the peak workload's power, shared as 0.5%
 for the partition and 1.9% for the tile.
 
+First synthesis and the choice of COLS
+--------------------------------------
+
+``COLS`` is 4. The activation word holds one column position of four rows,
+so only 4 columns fill a word, and 3 columns would give 48 MACs a cycle,
+below the throughput limit. The first synthesis therefore decided nothing
+about ``COLS``. It gave these counts (ASAP7 cells, synthesized, scan flops
+not yet swapped in), which lie far above the estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis
+     - at placement (run)
+   * - ``pe_cluster``
+     - 26,000
+     - 80,153
+     - 57,356 synthesized, 55,526 placed (p4)
+   * - ``npu_tile``, own cells
+     - 15,000
+     - 33,480
+     - 32,042 synthesized, 34,515 placed (t2)
+
+The partition's count fell by a quarter once each register group of a PE was
+clocked through its own clock gate instead of an enable multiplexer on every
+bit. Both levels stay within the bound of 1.5 times the planned cells. Their
+areas do not: the partition's core is about 17,300 um2 at 56% (145.6 x 121.5
+um), and the tile about 597 x 179 um. The main cost is the registers, about
+10,800 scan flops in each partition.
+
 Sizes and margins
 -----------------
 
@@ -221,8 +253,8 @@ Sizes and margins
      - value
      - derivation
    * - partition core
-     - about 11,000 um2
-     - about 6,100 um2 of cells and macros at 56%
+     - about 17,300 um2
+     - about 9,700 um2 of cells and macros at 56% (run p4)
    * - partition macros
      - 1,229 um2
      - 16.72 x 42 + 8.36 x 42 + 2 x 14.63 x 6 um

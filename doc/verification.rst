@@ -63,6 +63,14 @@ change of the model or the generator.
    * - ``cluster``
      - 8 x 4, K = 4, 24 of 72 weights of one pair in partition 0 are outliers
      - holds for lane backlog, core reset during a hold
+   * - ``cluster_no_lists``
+     - the ``cluster`` layer with its outliers dropped
+     - a layer started in the first cycle after a core reset, which empties
+       the lane lists
+   * - ``cluster_late``
+     - 8 x 4, K = 4, 16 outliers in pair 1 of partition 1 and none in pair 0
+     - corrections of a later pair that are not ready when an earlier layer
+       has left its fold banks full
    * - ``both_lanes``
      - 8 x 4, K = 4, outputs whose corrections come from both lanes
      - lane sum before the correction store
@@ -141,7 +149,7 @@ These checks run in every cycle of every run:
        waits for ``bready`` or ``rready`` changes
    * - watchdog
      - a run is still going after 30,000 ``core_clk`` cycles (40,000 for
-       ``core_reset`` and ``phases``, 60,000 for ``workload``)
+       ``core_reset``, 60,000 for ``workload``, 120,000 for ``phases``)
 
 Runs
 ----
@@ -169,9 +177,11 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        load and a drain run, the status in reset, ``LAYER_START``,
        ``LOAD_START`` and ``DRAIN_START`` refused with SLVERR and
        ``START_ERROR``, a ``LAYER_START`` accepted in the first cycle after
-       the reset ends and its exact ofmap. Then a second core reset in
+       the reset ends and its ofmap, which lacks the outliers because the
+       reset emptied the lane lists. Then a second core reset in
        mid-layer with no start after it, no write-stream beat, ``STATUS`` 0,
-       the whole buffer drained and checked, and an exact rerun.
+       the whole buffer drained and checked, and an exact rerun after the
+       lists are loaded again.
    * - ``+test=cfg_reset``
      - A register reset in mid-layer. A write and a read presented in the
        first ``cfg_clk`` cycle after it are served, registers read their
@@ -194,7 +204,8 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        run while the layer runs. A filter load during the layer is refused.
        All words are checked.
    * - ``+test=outliers``
-     - The ``cluster`` and ``both_lanes`` cases.
+     - The ``cluster``, ``cluster_late`` and ``both_lanes`` cases, in that
+       order without a reset between them.
    * - ``+test=list_overflow``
      - A 65-entry lane list sets the list error of partition 0 and
        ``LIST_ERROR``, and ``LAYER_START`` is refused. A core reset clears the
@@ -204,7 +215,8 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
      - Four layers of different lengths, each started twice after different
        delays. Each start gives exactly one layer and one interrupt, a second
        start during the layer is refused, and ``LAYER_CYCLES`` must end on
-       both parities over the run.
+       both parities over the run. A last layer of over 65,536 cycles (232
+       columns, K = 16) checks the upper half of ``LAYER_CYCLES``.
    * - ``+test=formats``
      - ``SHIFT`` 0 with ReLU, unaligned ``IFMAP_BASE`` and odd ``OFMAP_BASE``,
        a one-column layer with ``SHIFT`` 31, ``SCALE`` 65,535 and INT16
@@ -249,3 +261,19 @@ output step, ``2**SHIFT / SCALE``. In most random cases this step is 20,000 to
 of a single output can pass unseen. A datapath fault touches many outputs and
 shows. The ``edge_small`` case (step 1) and ``phase_a`` (step about 1,000)
 resolve single products.
+
+Four-state check
+----------------
+
+``make xcheck`` runs ``scripts/xcheck.py``, which simulates the tile in
+Icarus Verilog (version 13 or later) with every register starting unknown. It
+loads a short ifmap, the four filter images and one lane list, runs a layer of
+two columns with K = 2 and drains it. From three ``cfg_clk`` edges after both
+resets are released, every control output (``rd_ready``, ``wr_valid``,
+``wr_last``, the AXI4-Lite ready, valid and response outputs, ``irq`` and
+``scan_out``) must be 0 or 1 in every cycle, and ``wr_data`` and
+``s_axil_rdata`` must be known while their valid is high. Idle and ignored
+inputs are driven unknown. The script fails when Icarus is missing, the build
+fails or no result line appears. Note that Icarus takes an unknown ``if``
+condition as false, so an unknown inside the design that never reaches a pin
+is not seen.

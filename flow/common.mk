@@ -1,4 +1,4 @@
-# Shared flow settings
+# Flow settings of both levels
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR := $(PROJECT_ROOT)/flow
@@ -24,13 +24,10 @@ export ADDER_MAP_FILE =
 # Floorplan
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export MACRO_PLACE_HALO = 2 2
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
-export POST_RESIZE_TCL = $(FLOW_LIB)/connect.tcl
+export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1

@@ -22,3 +22,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"
+
+# Sign-off modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/npu_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/npu_tile.sdc", "constraints/npu_tile_shift.sdc"]

@@ -22,3 +22,64 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode at 0"
+
+# Sign-off modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/pe_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/pe_cluster.sdc", "constraints/pe_cluster_shift.sdc"]
+
+# Port budgets, derived in the constraints document
+[[timing.port]]
+name = "xb_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "col_*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

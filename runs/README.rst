@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one flow run that reached the stage given. Timing is at the SS
+corner (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and
+the specification's uncertainties, so every figure that involves an SRAM path
+is an estimate. Cell counts are the synthesized netlist and the placed design
+(macros aside). The pictures in ``img/`` are written by
+``flow/layout_image.py`` from the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells (synth / placed)
+     - utilization
+     - record
+   * - p1
+     - pe_cluster
+     - detailed placement
+     - -0.013
+     - -0.227
+     - not run
+     - not run
+     - not run
+     - 80,153 / 68,514
+     - 49.7%
+     - :doc:`pe_cluster_place`
+   * - p2
+     - pe_cluster
+     - detailed placement
+     - -0.032
+     - -0.765
+     - not run
+     - not run
+     - not run
+     - 62,770 / 58,515
+     - 58.2%
+     - :doc:`pe_cluster_place`
+   * - p3
+     - pe_cluster
+     - detailed placement
+     - 0.000
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 59,576 / 57,480
+     - 55.7%
+     - :doc:`pe_cluster_place`
+   * - p4
+     - pe_cluster
+     - detailed placement
+     - -0.049
+     - -25.421
+     - not run
+     - not run
+     - not run
+     - 57,356 / 55,526
+     - 55.75%
+     - :doc:`pe_cluster_place`
+   * - t1
+     - npu_tile
+     - detailed placement
+     - -0.268
+     - -175.321
+     - not run
+     - not run
+     - not run
+     - 33,480 / 34,786
+     - 78.1%
+     - :doc:`npu_tile_place`
+   * - t2
+     - npu_tile
+     - detailed placement
+     - -0.425
+     - -204.529
+     - not run
+     - not run
+     - not run
+     - 32,042 / 34,515
+     - 77.2%
+     - :doc:`npu_tile_place`
