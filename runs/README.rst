@@ -66,6 +66,17 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,356 / 55,526
      - 55.75%
      - :doc:`pe_cluster_place`
+   * - p5
+     - pe_cluster
+     - detailed placement
+     - -0.002
+     - -0.002
+     - not run
+     - not run
+     - not run
+     - 57,356 / 55,526
+     - 55.75%
+     - :doc:`pe_cluster_place`
    * - t1
      - npu_tile
      - detailed placement

@@ -33,7 +33,9 @@ The flow's SDC leaves ``scan_en`` free with the 420 ps budget of every
 functional port, and ``repair_design`` only buffers the net for slew. The
 worst register-to-register path had -0.002 ns. The fix is a setup repair
 after resizing (``flow/lib/place_repair.tcl``), which buffers the net by
-slack.
+slack. In p5 the scan enable meets timing, and the worst path is the
+register-to-register path in the correction store's lane adder, 16 gates
+deep, at -0.002 ns (global placement -0.039 ns).
 
 .. list-table::
    :header-rows: 1
@@ -58,5 +60,10 @@ slack.
      - 55.75%
      - -0.049
      - -25.421
+   * - p5
+     - 57,356
+     - 55.75%
+     - -0.002
+     - -0.002
 
 Not checked at placement: hold, routing and the clock tree.
