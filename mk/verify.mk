@@ -35,13 +35,13 @@ build/bench/obj/npu_tile_tb: $(BENCH_SOURCES)
 lock:
 	signoff lock
 
-# Sign-off checks of the sources at both levels
-.PHONY: signoff-function
-signoff-function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
-	    --out build/signoff-ci/$$level.function || exit 1; \
-	done
+# Sign-off checks of the sources at each level
+.PHONY: signoff-function signoff-function-pe_cluster signoff-function-npu_tile
+signoff-function: signoff-function-pe_cluster signoff-function-npu_tile
+
+signoff-function-pe_cluster signoff-function-npu_tile: signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out build/signoff-ci/$*.function
 
 # Constraints and taps of each level before routing
 .PHONY: signoff-early
