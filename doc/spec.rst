@@ -103,7 +103,8 @@ select and at most 120 um of wire, about 400 ps in all. The banks therefore
 stand within 120 um of that register.
 
 A partition's column sum reaches its global-buffer write in at most 10
-cycles from the partition's ``col_`` register:
+cycles from the partition's ``col_`` register. The count is at the limit,
+because a 4-way add of 32-bit sums does not fit one cycle at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +113,27 @@ cycles from the partition's ``col_`` register:
      - cycles
    * - top input register
      - 1
-   * - 4-way adder tree
-     - 1
-   * - requantization (multiply over two cycles, round, shift, ReLU,
-       saturation)
-     - 3
-   * - word assembly (the two channels arrive on consecutive cycles)
+   * - 4-way adder tree (carry-save, then one 32-bit add)
      - 2
-   * - write request
+   * - requantization (multiply over two cycles, then round and shift)
+     - 3
+   * - word assembly with ReLU and saturation (the two channels arrive on
+       consecutive cycles)
+     - 2
+   * - write request (reduction writes have the first priority, so they never
+       wait)
      - 1
-   * - bank wait (reduction writes have the first priority)
-     - at most 1
+   * - bank write
+     - 1
    * - total
-     - 9
+     - 10
+
+The radix-4 digits of ``SCALE`` are recoded once at the layer's start into
+registers of ``reduce_tree``, one copy for each column, so that the first
+multiplier stage starts from local registers. The data registers of the
+reduction carry no reset, because every one of them is qualified by a valid
+register that does, and a reset on each of them failed timing on the reset
+tree.
 
 An assertion in ``reduce_tree`` checks this bound in every testbench run.
 

@@ -276,8 +276,8 @@ Reduction
 ~~~~~~~~~
 
 ``reduce_tree`` registers the four partitions' ``col_`` outputs, adds them
-(one cycle), requantizes (three cycles), assembles a word from the two
-channels of a step (two cycles) and requests the bank write, which has the
-first priority. It counts steps to form the ofmap address from the
+(two cycles), requantizes (three cycles), applies ReLU and saturation while it
+assembles a word from the two channels of a step (two cycles) and requests
+the bank write, which has the first priority. It counts steps to form the ofmap address from the
 configuration that ``tile_seq`` latched at the layer's start, and it gives
 ``tile_seq`` a pulse for each word written.

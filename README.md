@@ -44,7 +44,7 @@ You need the installed `signoff` command (the project's sign-off tool),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator 5 and Python 3 with NumPy.
 
-    make ci          # the test command: what CI runs
+    make -j 3 ci     # the test command: what CI runs
     make bench       # the testbench runs on the RTL
     make cases       # regenerate tests/cases from the model
     make signoff     # every level from a clean checkout to GDS, then sign-off
