@@ -40,7 +40,9 @@ testbench (``+test=NAME``).
        partial words that the SRAMs cannot mask.
      - serious
      - One activation word format everywhere (one ``x``, 4 rows, 2
-       channels), ``COLS`` = 4, bound recounted at 9 cycles.
+       channels) and ``COLS`` = 4. The bound was recounted at 9 cycles; the
+       4-way tree then needed two cycles at the slow corner, so the
+       implementation meets it at exactly 10.
      - assertion in ``reduce_tree`` (10 cycles from ``col_`` to the bank
        write) in every run; run ``chained`` (ofmap of one layer is the ifmap
        of the next)
