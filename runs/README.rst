@@ -99,3 +99,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 32,042 / 34,515
      - 77.2%
      - :doc:`npu_tile_place`
+   * - t3
+     - npu_tile
+     - detailed placement
+     - -0.005
+     - -0.137
+     - not run
+     - not run
+     - not run
+     - 29,154 / 30,017
+     - 76.9%
+     - :doc:`npu_tile_place`

@@ -1,5 +1,5 @@
-Tile placement, runs t1 and t2
-==============================
+Tile placement, runs t1 to t3
+=============================
 
 .. image:: img/npu_tile_placed.png
 
@@ -28,6 +28,20 @@ digits are recoded once at the layer's start into registers of
 ``reduce_tree``, and the first multiplier stage is left with a select and a
 short carry-save tree.
 
+Run t3 has that change, and the setup repair after resizing that the
+partition also got. At global placement the worst paths ran from
+``wr_ready`` into the write stream's output queue (-0.193 ns, 7 gates). The
+repair leaves a worst path of -0.005 ns from ``scan_en`` into the
+crossbar's write-data registers, and every ``reduce_tree`` endpoint meets
+setup. The synthesized top fell from 32,042 to 29,154 cells, because the
+reduction's data registers lost their reset.
+
+::
+
+   Startpoint: scan_en
+   Endpoint:   u_xbar/bank_wdata[468] (SE)
+   logic depth 4, slack -0.005
+
 .. list-table::
    :header-rows: 1
 
@@ -43,5 +57,9 @@ short carry-save tree.
      - 32,042
      - -0.425
      - -204.529
+   * - t3
+     - 29,154
+     - -0.005
+     - -0.137
 
 Not checked at placement: hold, routing and the clock tree.
