@@ -105,7 +105,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  if {[catch {check_power_grid -net [$net getName] {*}$grid_args} message]} {
+  # A top fed from bumps has no supply pins, so its grid is checked without terminals.
+  set terminal_args {}
+  if {[llength [$net getBTerms]] == 0} {
+    set terminal_args -dont_require_terminals
+  }
+  if {[catch {check_power_grid -net [$net getName] {*}$grid_args {*}$terminal_args} message]} {
     lappend failures "supply net [$net getName] fails the grid check: $message"
   }
 }

@@ -15,7 +15,7 @@ import yaml
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
-# Stages in order, with the stock targets that make each one
+# Stages, each with the stage that it starts from and the stock targets that make it
 STAGES = {
     "synth": {
         "orfs_stage": "synth",
@@ -24,23 +24,66 @@ STAGES = {
     },
     "floorplan": {
         "orfs_stage": "floorplan",
+        "after": "synth",
         "targets": ["do-floorplan"],
         "outputs": ["2_floorplan.odb", "2_floorplan.sdc"],
     },
     "global_place": {
         "orfs_stage": "place",
+        "after": "floorplan",
         "targets": ["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"],
         "outputs": ["3_3_place_gp.odb"],
     },
     "place": {
         "orfs_stage": "place",
+        "after": "global_place",
         "targets": ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
         "outputs": ["3_place.odb", "3_place.sdc"],
     },
     "abstract": {
         "orfs_stage": "generate_abstract",
+        "after": "place",
         "script": "flow/abstract.tcl",
         "outputs": ["{level}.lef", "{level}_slow.lib"],
+    },
+    "cts": {
+        "orfs_stage": "cts",
+        "after": "place",
+        "backend": True,
+        "targets": ["do-4_1_cts", "do-4_cts"],
+        "outputs": ["4_cts.odb", "4_cts.sdc"],
+    },
+    "global_route": {
+        "orfs_stage": "grt",
+        "after": "cts",
+        "backend": True,
+        "targets": ["do-5_1_grt"],
+        "outputs": ["5_1_grt.odb", "5_1_grt.sdc"],
+    },
+    "route": {
+        "orfs_stage": "route",
+        "after": "global_route",
+        "backend": True,
+        "targets": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        "outputs": ["5_route.odb", "5_route.sdc"],
+    },
+    "finish": {
+        "orfs_stage": "final",
+        "after": "route",
+        "backend": True,
+        "targets": ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"],
+        "outputs": ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"],
+    },
+    "views": {
+        "orfs_stage": "final",
+        "after": "finish",
+        "backend": True,
+        "script": "flow/views.tcl",
+        "sessions": ["VIEW_CORNER=slow", "VIEW_CORNER=typical", "VIEW_CORNER=fast"],
+        "output_dir": "views",
+        "outputs": ["{level}.gds", "{level}.lef", "{level}.v", "{level}.sdc", "{level}_slow.lib",
+                    "{level}_typical.lib", "{level}_fast.lib", "{level}_slow.spef", "{level}_typical.spef",
+                    "{level}_fast.spef"],
     },
 }
 
@@ -48,11 +91,13 @@ STAGES = {
 IGNORED_VARIABLES = {"NUM_CORES", "KEEP_VARS"}
 
 
-def make_command(level, settings):
+def make_command(level, settings, stage=None):
+    # Name the stage, so that the configuration can give the later stages their own settings
     return [
         "make", "-C", str(FLOW_HOME), "--no-print-directory",
         f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk",
         f"WORK_HOME={ROOT}/build/{level}",
+        *([f"FLOW_STAGE={stage}"] if stage else []),
         *settings,
     ]
 
@@ -77,8 +122,8 @@ def project_variables(level):
     return names
 
 
-def read_values(level, settings, names):
-    command = make_command(level, settings) + [f"print-{name}" for name in sorted(names)]
+def read_values(level, settings, names, stage=None):
+    command = make_command(level, settings, stage) + [f"print-{name}" for name in sorted(names)]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"stage: cannot read the flow settings of {level}:\n{result.stderr}")
@@ -116,7 +161,10 @@ def stage_inputs(level, stage, settings):
     }
     project = project_variables(level) - set(known) - IGNORED_VARIABLES
     names -= IGNORED_VARIABLES
-    values = read_values(level, settings, names | project)
+    # Count every project setting from the clock tree on, where the corners and hooks are project names
+    if STAGES[stage].get("backend"):
+        names |= project
+    values = read_values(level, settings, names | project, stage)
     inputs = {}
 
     files = []
@@ -127,7 +175,7 @@ def stage_inputs(level, stage, settings):
     if "script" in STAGES[stage]:
         files.append(str(ROOT / STAGES[stage]["script"]))
 
-    # Follow the project's scripts into the shared procs and the project settings that they read
+    # Follow the project's scripts into the procedure files and project settings that they read
     scripts = [path for path in files if path.endswith(".tcl") and path.startswith(str(ROOT))]
     for path in scripts:
         text = Path(path).read_text()
@@ -150,8 +198,7 @@ def stamp_path(level, stage):
 
 
 def run_stage(level, stage, settings, force):
-    names = list(STAGES)
-    previous = names[names.index(stage) - 1] if names.index(stage) > 0 else None
+    previous = STAGES[stage].get("after")
     upstream = run_stage(level, previous, settings, False) if previous else ""
 
     inputs = stage_inputs(level, stage, settings)
@@ -160,7 +207,8 @@ def run_stage(level, stage, settings, force):
 
     # Skip the stage when its inputs and outputs are as they were
     stamp = stamp_path(level, stage)
-    outputs = [results_dir(level) / name.format(level=level) for name in STAGES[stage]["outputs"]]
+    folder = ROOT / "build" / level / STAGES[stage]["output_dir"] if "output_dir" in STAGES[stage] else results_dir(level)
+    outputs = [folder / name.format(level=level) for name in STAGES[stage]["outputs"]]
     old = json.loads(stamp.read_text()) if stamp.exists() else None
     if not force and old and old["hash"] == digest and all(path.exists() for path in outputs):
         print(f"stage: {level} {stage} is up to date")
@@ -180,8 +228,11 @@ def run_stage(level, stage, settings, force):
     stamp.unlink(missing_ok=True)
     if "script" in STAGES[stage]:
         script = ROOT / STAGES[stage]["script"]
-        run_script(level, settings, str(script), script.stem)
-    elif subprocess.run(make_command(level, settings) + STAGES[stage]["targets"]).returncode != 0:
+        for session in STAGES[stage].get("sessions", [None]):
+            extra = [session] if session else []
+            log_name = script.stem + (f"_{session.partition('=')[2]}" if session else "")
+            run_script(level, settings + extra, str(script), log_name, stage)
+    elif subprocess.run(make_command(level, settings, stage) + STAGES[stage]["targets"]).returncode != 0:
         sys.exit(f"stage: {level} {stage} failed")
     missing = [str(path) for path in outputs if not path.exists()]
     if missing:
@@ -192,8 +243,8 @@ def run_stage(level, stage, settings, force):
     return digest
 
 
-def run_script(level, settings, script, log_name):
-    command = make_command(level, settings) + [
+def run_script(level, settings, script, log_name, stage=None):
+    command = make_command(level, settings, stage) + [
         "run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={log_name}",
     ]
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

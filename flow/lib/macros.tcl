@@ -1,4 +1,4 @@
-# Macro helpers
+# Macro procedures
 
 # Find the instances of one master, as many as the floorplan expects
 proc macros_of {master_name count} {

@@ -1,4 +1,4 @@
-# Outline helpers
+# Outline procedures
 
 # Sum the cell, buffer and macro area
 # Each DFFHQN is counted as the SDFH that will replace it.
@@ -33,6 +33,7 @@ proc snap_up {value step} {
 # Hand the die and core to the stock floorplan
 proc set_outline {width height margin} {
   set ::env(DIE_AREA) "0 0 $width $height"
-  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$width - $margin}] [expr {$height - $margin}]]
   puts "Outline: die $width x $height um, core $::env(CORE_AREA)"
 }

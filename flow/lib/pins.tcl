@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # List the signal ports matching any pattern, bus bits in order
 proc ports_matching {patterns} {

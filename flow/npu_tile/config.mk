@@ -9,6 +9,7 @@ export DESIGN_NICKNAME = npu_tile
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/npu_tile.sdc
+export LEVEL_SDC = $(SDC_FILE)
 PARTITION_RESULTS = $(PROJECT_ROOT)/build/pe_cluster/results/asap7/pe_cluster/base
 export ADDITIONAL_LEFS += $(PARTITION_RESULTS)/pe_cluster.lef
 export ADDITIONAL_LIBS += $(PARTITION_RESULTS)/pe_cluster_slow.lib
@@ -23,7 +24,7 @@ export BAND_STRIP = 9
 export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/npu_tile/pdn.tcl
 export BANK_PIN_CHANNEL = 10
-export BAND_CENTRE_WIDTH = 40
+export BAND_CENTRE_WIDTH = 32
 export STRAP_PITCH = 10
 
 # Routing layers
@@ -31,3 +32,13 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Partition views from the clock tree on
+# The routed partition's own views replace the placed abstract's timing at both corners.
+ifneq ($(filter cts global_route route finish views,$(FLOW_STAGE)),)
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/pe_cluster/views
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_slow.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_fast.lib
+export TYPICAL_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_typical.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/pe_cluster.gds
+endif

@@ -89,7 +89,7 @@ for {set level 0} {$level < 16 && [llength $frontier] > 0} {incr level} {
 
 # Fence them between the bank groups, clear of the bank halos
 # They take the SRAM read in the cycle after the access, so their wires from the bank pins must stay short.
-# The fence is sized for the scan flops at half density and shared with no other cell.
+# The fence is sized for the scan flops at half density and takes no other cell.
 set fence_x0 [expr {$west_edge + $halo}]
 set fence_x1 [expr {$east_edge - $halo}]
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]

@@ -66,13 +66,13 @@ foreach {layer low high die_high} [list M9 $core_x0 $core_x1 $die_x1 M8 $core_y0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partition pins
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells pe_cluster -halo {2 2 2 2}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the bank rails
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}

@@ -9,6 +9,7 @@ export DESIGN_NICKNAME = pe_cluster
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/cluster/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pe_cluster.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # Outline
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pe_cluster/outline.tcl

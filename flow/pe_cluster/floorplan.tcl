@@ -38,26 +38,28 @@ set correction_srams [macros_of fakeram7_256x32 1]
 set lane_srams [macros_of fakeram7_64x28 2]
 
 # Place the filter SRAM west
-# It is mirrored so that its pins face the array.
+# It is mirrored so that its pins face the array. place_macro moves each SRAM by up to
+# 24 nm from the row, so that its M4 pins lie on tracks.
 set filter [lindex $filter_srams 0]
 set height [macro_height $filter]
 set y [snap_to_row [expr {$core_y0 + ($core_y1 - $core_y0 - $height) / 2.0}] $core_y0]
-place_macro -macro_name [$filter getName] -location [list $core_x0 $y] -orientation MY -exact
+place_macro -macro_name [$filter getName] -location [list $core_x0 $y] -orientation MY
 
 # Place the lane SRAMs north-east
 set top $core_y1
 foreach lane $lane_srams {
   set y [snap_to_row [expr {$top - [macro_height $lane]}] $core_y0 down]
   place_macro -macro_name [$lane getName] -location [list [expr {$core_x1 - [macro_width $lane]}] $y] \
-    -orientation R0 -exact
-  set top [expr {$y - 2 * $halo}]
+    -orientation R0
+  set placed_y [expr {double([lindex [$lane getLocation] 1]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set top [expr {$placed_y - 2 * $halo}]
 }
 
 # Place the correction SRAM below
 set correction [lindex $correction_srams 0]
 set y [snap_to_row [expr {$top - [macro_height $correction]}] $core_y0 down]
 place_macro -macro_name [$correction getName] \
-  -location [list [expr {$core_x1 - [macro_width $correction]}] $y] -orientation R0 -exact
+  -location [list [expr {$core_x1 - [macro_width $correction]}] $y] -orientation R0
 
 # Set the SRAM halos
 foreach sram [concat $filter_srams $lane_srams $correction_srams] {

@@ -1,0 +1,21 @@
+# SRAM clock pins before the tree
+
+# Take the SRAM clock pins off their nets
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
+# of the flops, so they are hung on the register tree once it is built.
+set ::sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [$iterm getMTerm] [$net getName]]
+  $iterm disconnect
+  puts "Clock: [$inst getName] taken off [$net getName] for the tree"
+}
+puts "Clock: [llength $::sram_clock_pins] SRAM clock pins held back"

@@ -1,0 +1,49 @@
+# Hand-off views
+
+set design $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+set views_dir $::env(WORK_HOME)/views
+file mkdir $views_dir
+puts "Views: $design at the $corner corner"
+
+# Read one corner
+# Each corner gets a session of its own, because with several loaded every model takes the slow clock-to-output.
+foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib_file
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read the constraints without the input drivers
+# write_timing_model would count the clock port's driving cell into every arc.
+set level_sdc [open $::env(LEVEL_SDC)]
+set model_sdc_name $::env(OBJECTS_DIR)/views_$corner.sdc
+set model_sdc [open $model_sdc_name w]
+while {[gets $level_sdc line] >= 0} {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $model_sdc $line
+  }
+}
+close $level_sdc
+close $model_sdc
+set ::clock_tree_built 1
+read_sdc $model_sdc_name
+set_propagated_clock [all_clocks]
+
+# Write the timing model
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+puts "Views: wrote ${design}_$corner.lib"
+
+# Keep the corner's parasitics
+# The kit has one set of extraction rules, so every corner carries the same SPEF.
+file copy -force $::env(RESULTS_DIR)/6_final.spef $views_dir/${design}_$corner.spef
+puts "Views: wrote ${design}_$corner.spef"
+
+# Write the abstract, netlist, constraints and layout once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  file copy -force $::env(RESULTS_DIR)/6_final.v $views_dir/$design.v
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $views_dir/$design.sdc
+  file copy -force $::env(RESULTS_DIR)/6_final.gds $views_dir/$design.gds
+  puts "Views: wrote $design.lef, $design.v, $design.sdc and $design.gds"
+}
