@@ -49,12 +49,12 @@ signoff-early: ci-flow synth-npu_tile
 	signoff run signoff/pe_cluster.toml -j $(JOBS) --out build/signoff-ci/pe_cluster.early \
 	  --early build/pe_cluster/results/asap7/pe_cluster/base/3_3_place_gp.odb
 	signoff run signoff/npu_tile.toml -j $(JOBS) --out build/signoff-ci/npu_tile.early \
-	  --early build/npu_tile/results/asap7/npu_tile/base/1_synth.v
+	  --early build/npu_tile/results/asap7/npu_tile/base/1_2_yosys.v
 
 # What CI runs on every landing
 .PHONY: ci
 ci: lock signoff-function ci-flow signoff-early
-	$(PYTHON) scripts/check_floorplan.py pe_cluster --stage 3_3_place_gp
+	$(PYTHON) scripts/check_floorplan.py pe_cluster
 
 # Four-state check of the tile outputs in Icarus
 .PHONY: xcheck

@@ -110,3 +110,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 29,154 / 30,017
      - 76.9%
      - :doc:`npu_tile_place`
+   * - b1
+     - pe_cluster
+     - global route (stock clock tree, stopped in detailed routing)
+     - -0.247
+     - not recorded
+     - met at SS with 2,642 buffers, fast corner not run
+     - 0
+     - not reached
+     - 57,356 / 55,526 placed, then the tree and 2,642 hold buffers
+     - not measured
+     - :doc:`pe_cluster_backend_1`

@@ -109,8 +109,22 @@ The flow now does the following from the clock tree on:
 The second column was measured in a scratch session on the same placed
 database, before any repair.
 
+Detailed route
+--------------
+
+Detailed routing was stopped by hand during its first iteration, 38 minutes
+in, with the count of violations still rising:
+
+::
+
+   Completing 80% with 9939 violations.
+   elapsed time = 00:29:54, memory = 16522.57 (MB).
+
+Where those violations lay was not analysed, so their share at the
+off-grid SRAM pins is not known.
+
 Not checked
 -----------
 
-Detailed routing, DRC, antennas and the fast corner were not reached in this
-run.
+The routed DRC count, antennas, the fast corner and the final timing were not
+reached in this run.

@@ -31,3 +31,8 @@ sdc = ["constraints/func.sdc", "constraints/npu_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/npu_tile.sdc", "constraints/npu_tile_shift.sdc"]
+
+# Partition abstract from its placed stage
+[[macro]]
+name = "pe_cluster"
+lef = "build/pe_cluster/results/asap7/pe_cluster/base/pe_cluster.lef"
