@@ -60,7 +60,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "pe_cluster"
   ],
   "platform": "asap7",
   "flow": {

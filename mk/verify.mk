@@ -45,7 +45,8 @@ signoff-function-pe_cluster signoff-function-npu_tile: signoff-function-%:
 
 # Constraints and taps of each level before routing
 .PHONY: signoff-early
-signoff-early: ci-flow synth-npu_tile
+signoff-early: ci-flow
+	$(MAKE) synth-npu_tile
 	signoff run signoff/pe_cluster.toml -j $(JOBS) --out build/signoff-ci/pe_cluster.early \
 	  --early build/pe_cluster/results/asap7/pe_cluster/base/3_3_place_gp.odb
 	signoff run signoff/npu_tile.toml -j $(JOBS) --out build/signoff-ci/npu_tile.early \
