@@ -121,3 +121,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,356 / 55,526 placed, then the tree and 2,642 hold buffers
      - not measured
      - :doc:`pe_cluster_backend_1`
+   * - b2
+     - pe_cluster
+     - global route (detailed routing still running at landing)
+     - -0.019
+     - -0.412
+     - +0.033 (SS), +0.010 (FF)
+     - 0
+     - not reached
+     - 57,356 / 60,475 instances after repair
+     - 58%
+     - :doc:`pe_cluster_backend_2`

@@ -68,14 +68,16 @@ Pin access warned about every SRAM pin. The pins of both lane SRAMs and of the
 filter SRAM are off the M4 track grid (``DRT-0418``, 269 pins), and no M4 track
 passes through the middle of the correction SRAM's pins (``DRT-0419``, 75
 pins). The macros are placed with ``place_macro -exact``, which keeps the
-row-snapped origin. Without ``-exact`` the tool moves each macro by 12 to 24 nm
-and every clock pin then lies on a track.
+row-snapped origin. Without ``-exact`` the tool moves each macro by less than
+one M4 track pitch (48 nm) and every pin then lies on a track.
 
 Fix
 ---
 
-The flow now does the following from the clock tree on:
+The flow now does the following:
 
+* The floorplan places the SRAMs without ``-exact``, so their pins lie on
+  tracks.
 * It times both corners (``CORNERS = slow fast``) with a hold margin of 10 ps.
 * It builds the tree from ``BUFx8`` and ``BUFx12f`` with clock wires estimated
   on M5.

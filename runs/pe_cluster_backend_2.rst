@@ -127,3 +127,27 @@ Sign-off holds ``scan_en`` constant in both modes, so these paths only exist
 in the flow's own SDC, where ``scan_en`` has the 420 ps budget of a functional
 port. The design holds 60,475 instances in 9,986 um2 of cells and macros (58%
 of the core) at this point.
+
+Detailed route
+--------------
+
+Detailed routing started from this database with no congestion to fix. Its
+first iteration was still running when this record was written, 28 minutes
+in:
+
+::
+
+   Completing 80% with 7714 violations.
+   elapsed time = 00:28:17, memory = 16285.80 (MB).
+
+At the same point the earlier run, with the SRAM pins off the track grid, had
+9,939.
+
+Not checked
+-----------
+
+The routed violation count, the antenna check, filler insertion, the final
+report with extracted parasitics at both corners, the GDS and the hand-off
+views have not been reached yet. ``scan_en`` to the scan flops' SE pins misses
+setup by 18.7 ps at the slow corner after global routing. Scan chains are
+not stitched in this run.
