@@ -11,8 +11,11 @@ filter, correction and list SRAMs) four times.
 ![npu_tile placed (run t3)](runs/img/npu_tile_placed.png)
 
 **The design is not signed off.** Both levels are placed at full size on their
-floorplans; routing, the clock trees and the full sign-off runs are open.
-Each figure names the run that made it (see `runs/`).
+floorplans and meet the placed timing target. The partition has a clock tree
+and a global route with no overflow (run b2); detailed routing, GDS, the
+hand-off views and the full sign-off runs are open, and so is everything after
+placement at the top. Each figure names the run that made it (see `runs/`).
+CI (`make -j 3 ci`) passes on a clean checkout in about 30 minutes.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -27,7 +30,7 @@ Each figure names the run that made it (see `runs/`).
 | cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 29,154 synthesized | t3 | within bound, above the estimate |
 | mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | `signoff --only mutants` | met |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage` | met |
-| setup and hold, both modes, all corners, extracted | no negative slack | not run | | open |
+| setup and hold, both modes, all corners, extracted | no negative slack | partition at global route, estimated: setup -0.019 ns (scan enable), hold +0.033 ns SS, +0.010 ns FF | b2 | open |
 | static IR drop at 1.25 x peak | 0.5% partition, 1.9% tile | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
