@@ -232,8 +232,12 @@ def run_stage(level, stage, settings, force):
             extra = [session] if session else []
             log_name = script.stem + (f"_{session.partition('=')[2]}" if session else "")
             run_script(level, settings + extra, str(script), log_name, stage)
-    elif subprocess.run(make_command(level, settings, stage) + STAGES[stage]["targets"]).returncode != 0:
-        sys.exit(f"stage: {level} {stage} failed")
+    else:
+        # Make the stock targets one at a time, since they name no order among themselves
+        # and a jobserver from the calling make would otherwise run them side by side.
+        for target in STAGES[stage]["targets"]:
+            if subprocess.run(make_command(level, settings, stage) + ["-j1", target]).returncode != 0:
+                sys.exit(f"stage: {level} {stage} failed in {target}")
     missing = [str(path) for path in outputs if not path.exists()]
     if missing:
         sys.exit(f"stage: {level} {stage} wrote no {', '.join(missing)}")
