@@ -10,7 +10,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
 # SRAM macros
-SRAM_MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+export SRAM_MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
 
@@ -28,7 +28,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 
