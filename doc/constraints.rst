@@ -22,7 +22,7 @@ the units of the ASAP7 standard-cell Liberty.
      - ``scan_en`` and ``test_mode`` held at 0
      - mode ``func`` at both levels
    * - ``constraints/shift.sdc``
-     - ``scan_en`` and ``test_mode`` held at 1
+     - ``scan_en`` held at 1, ``test_mode`` free
      - mode ``shift`` at both levels
    * - ``constraints/pe_cluster_shift.sdc``, ``constraints/npu_tile_shift.sdc``
      - clocks at 100 MHz and tester budgets on every port
@@ -226,8 +226,14 @@ Modes
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free. With
 ``test_mode`` held at 1, OpenSTA passes no rising clock edge through an ICG,
-so the flow would see no shift path behind a clock gate and would repair no
-hold on it. Each sign-off mode therefore holds both ports by case analysis.
+so every register behind a clock gate would have no clock. Mode ``func``
+holds both ports at 0. Mode ``shift`` holds only ``scan_en`` at 1 and leaves
+``test_mode`` free, so that each gate passes its clock and every scan flop
+keeps a clocked, timed scan input. A hold miss between two scan flops in
+different PEs therefore shows in mode ``shift`` at the fast corner, which no
+slower shift clock could cure in silicon. The gates' own enable checks are
+timed in that mode as well, which is pessimistic, because ``test_mode`` is
+static during shift.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +250,7 @@ hold on it. Each sign-off mode therefore holds both ports by case analysis.
      - as in the tables above
    * - ``shift``
      - 1
-     - 1
+     - free
      - both 10 ns, rising together
      - 3.0 ns on every port except the tile's resets
 
@@ -260,9 +266,10 @@ Exceptions
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``func.sdc``
      - functional mode shifts nothing, and each clock gate follows its enable
-   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+   * - ``set_case_analysis 1`` on ``scan_en``
      - ``shift.sdc``
-     - shift mode takes every scan input and holds every clock gate open
+     - shift mode takes every scan input, and ``test_mode`` stays free so
+       that the clock gates pass their clocks to the timer
    * - ``set_max_delay -ignore_clock_latency 937`` from ``core_rst_n`` and
        ``cfg_rst_n``
      - ``npu_tile.sdc``
