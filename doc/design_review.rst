@@ -96,6 +96,62 @@ testbench (``+test=NAME``).
        sign-off mode sets them by case analysis.
      - ``signoff`` timing in mode ``shift`` at the fast corner at both levels
        (not run yet)
+   * - DR-11
+     - After an odd number of commands a toggle stands at 1. A core reset
+       that cleared the core's copy, or a register reset that cleared the
+       toggle under an unchanged copy, would look like a new command when
+       the reset ends: a layer, load or drain that nobody started, with
+       cleared registers or during a running layer. Resets before any
+       command or after two never show it.
+     - serious
+     - None needed. The core's copy of each toggle follows it in every
+       cycle, in either reset too, and a change counts as a command or a
+       clear only while the register domain is out of reset.
+     - runs ``core_reset`` and ``cfg_reset`` (each reset alone with every
+       toggle at 1, in mid-traffic and after completion, a command in the
+       first cycle after it, no stray busy, done, ``irq``, stream beat or
+       buffer write)
+   * - DR-12
+     - ``column_fold`` needs eight corrections for the two sums of a step,
+       read through the single port that also takes the lanes' writes. If
+       they are written just before the sums arrive, the reads could miss
+       them while ``sts_hold`` stays low because the corrections count as
+       finished.
+     - serious
+     - None needed. The fold reads a step's corrections into a register bank
+       only after their last write, writes take the port first, and
+       ``sts_hold`` stays high from MAC cycle 12 until that bank is full, so
+       the sums wait for the reads.
+     - run ``outliers`` (case ``late_corrections``, in which every step of
+       every partition waits for its corrections, checked against the model);
+       assertions in ``column_fold`` and ``cluster_seq``
+   * - DR-13
+     - Mode ``shift`` held ``test_mode`` at 1 by case analysis, and OpenSTA
+       passes no edge through an ICG whose test enable is held at 1. Every
+       register behind a clock gate lost its clock in that mode, and in mode
+       ``func`` ``scan_en`` is 0, so a hold miss between two scan flops in
+       different PEs was reported by neither mode.
+     - serious
+     - Mode ``shift`` holds only ``scan_en`` at 1 and leaves ``test_mode``
+       free, so every gate passes its clock and every scan flop has a timed
+       scan input.
+     - sign-off mode ``shift`` at the fast corner at both levels (hold of
+       the chain hops); the scan shift simulation
+   * - DR-14
+     - A 3x3 layer with 32 input channels needs six (channel, kernel row)
+       pairs for each PE against storage for three, and the reduction has
+       already requantized the first group's sums to INT8. Reloading windows
+       within each step gives about 32 MACs a cycle.
+     - serious
+     - Open. The specification limits a layer to 16 input channels and
+       states the extension (partial sums kept in the PEs across channel
+       groups, double-buffered windows). Not built.
+     - no test: the register block has no channel-count field, so no
+       testbench run can request such a layer
+
+DR-11 to DR-14 come from a later pass over the plan, worked on the design as
+it stood. The design already handled DR-11 and DR-12, DR-13 was fixed in the
+shift-mode constraints, and DR-14 remains open.
 
 The review also recomputed and found sound: the MAC count and cycle budget of
 the reference layer, the accumulator widths (24 bits in a PE, 32 bits for

@@ -127,7 +127,9 @@ least four cycles of its clock.
        all busy bits 0 while the core domain is in reset. Any load, drain or
        layer that was running is abandoned. The lane lists are emptied, with
        their errors, so load them again before the next layer. The filter
-       SRAMs and the global buffer keep their words.
+       SRAMs and the global buffer keep their words. A core reset never
+       starts a layer, load or drain when it ends, whatever the number of
+       commands written before it.
    * - ``cfg_rst_n`` low alone
      - The AXI4-Lite slave, every register and ``irq`` return to their reset
        values, and the five ``s_axil_*ready``/``*valid`` outputs stay low while

@@ -52,6 +52,25 @@ PEs (nine words a step), so that changing pairs costs no cycle. During each
 ``x``, the words of column ``x + 2`` are sent to the shadow activations, and a
 shift at the end of ``x`` moves every window by one column.
 
+Supported layers
+~~~~~~~~~~~~~~~~
+
+A layer has exactly 16 input channels, four for each partition, and 2 to 16
+output channels. Each PE row holds one local channel with its three kernel
+rows, and each column adds its four partial sums into one column sum at the
+end of every step, which the reduction requantizes to INT8 at once. The
+array therefore has no place for the full-width sums of a second group of
+input channels. A 3x3 layer with 32 input channels would have to reload the
+windows within each step (18 bus cycles for every 18 MAC cycles, with no
+spare window to load into) and would run at about 32 MACs a cycle.
+
+Deeper layers need two changes that are not built: the PEs keep their
+partial sums across input-channel groups and add down the column only after
+the last group, and each PE gets a second set of windows, so that the next
+group's activations load while the current group computes. Both change the
+PE storage and the sequencer, and the reduction's 10-cycle bound is
+unaffected. The register block has no field for the input channel count.
+
 Outlier path
 ~~~~~~~~~~~~
 

@@ -74,6 +74,11 @@ change of the model or the generator.
    * - ``both_lanes``
      - 8 x 4, K = 4, outputs whose corrections come from both lanes
      - lane sum before the correction store
+   * - ``late_corrections``
+     - 6 x 4, K = 16, 10 outliers in every pair of every partition, split 8
+       and 2 between the lanes, the heavier lane alternating from pair to
+       pair
+     - corrections that finish as late as the hold allows, at every step
    * - ``overflow``, ``pass_0``, ``pass_1``
      - 8 x 4, K = 16, 129 outliers in channels 0 and 4, then two passes of K = 8
      - list overflow and layers in passes
@@ -84,6 +89,18 @@ change of the model or the generator.
      - ``SHIFT`` 0 with ReLU and unaligned bases, then one column, K = 6,
        ``SHIFT`` 31 and INT16 extremes
      - format edges
+
+The lane lists of ``late_corrections`` are not split by the model, because
+the case needs them unbalanced. The generator therefore rebuilds the layer's
+sums from these lists and fails if they differ from the convolution. Both
+lanes carry 40 entries, that is 160 lane cycles for each 144 array cycles of
+an ``x``, and all four partitions carry the same load. The lanes fall behind
+at every step, so each step's MAC cycles wait in a hold until its corrections
+are read into the fold. The generator also requires that, for every step of
+every partition, the ofmap changes when that step's corrections are dropped
+or replaced by those of the step before. A correction that is lost or read
+too early therefore shows in the drained ofmap, although the bench cannot see
+the correction store.
 
 A case file holds 128-bit rows as 32 hexadecimal digits, read with
 ``$readmemh``. Its first line names the generator.
@@ -181,13 +198,27 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        reset emptied the lane lists. Then a second core reset in
        mid-layer with no start after it, no write-stream beat, ``STATUS`` 0,
        the whole buffer drained and checked, and an exact rerun after the
-       lists are loaded again.
+       lists are loaded again. Last, a third core reset after every
+       operation has completed, with every command and clear toggle at 1 and
+       the registers pointed at untouched words (see Resets and command
+       toggles). A
+       ``DRAIN_START`` in the first cycle after it sends exactly its 32 beats,
+       no layer or load follows, the whole buffer is unchanged, and the next
+       loads and layer run as usual.
    * - ``+test=cfg_reset``
-     - A register reset in mid-layer. A write and a read presented in the
-       first ``cfg_clk`` cycle after it are served, registers read their
-       reset values, the layer completes with ``irq`` low, ``LAYER_DONE``
-       reads 1, ``irq`` rises once ``IRQ_ENABLE`` is set again, and the ofmap
-       is exact.
+     - The whole buffer is filled first. A register reset while a layer, a
+       load and a drain run. A write and a read presented in the first
+       ``cfg_clk`` cycle after it are served, registers read their reset
+       values, the load and the drain complete with their beats, the layer
+       completes with ``irq`` low, ``LAYER_DONE`` reads 1, ``irq`` rises once
+       ``IRQ_ENABLE`` is set again, the ofmap is exact, nothing else starts
+       and the whole buffer is checked. Then a second register reset after a
+       layer, a load and a drain have completed with their done bits still
+       set and every toggle at 1. A ``DRAIN_START`` and a ``STATUS`` read in
+       the first ``cfg_clk`` cycle after it are served, the read shows the
+       three done bits, ``LAYER_DONE`` and ``LOAD_DONE`` stay set, no layer or
+       load starts, the whole buffer is unchanged, and the next loads and
+       layer run as usual.
    * - ``+test=backpressure``
      - Random gaps on ``rd_valid`` and ``wr_ready`` (40% each), beats offered
        before any load is armed, a 40-cycle stall in mid-load and in
@@ -204,8 +235,9 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        run while the layer runs. A filter load during the layer is refused.
        All words are checked.
    * - ``+test=outliers``
-     - The ``cluster``, ``cluster_late`` and ``both_lanes`` cases, in that
-       order without a reset between them.
+     - The ``cluster``, ``cluster_late``, ``both_lanes`` and
+       ``late_corrections`` cases, in that order without a reset between
+       them.
    * - ``+test=list_overflow``
      - A 65-entry lane list sets the list error of partition 0 and
        ``LIST_ERROR``, and ``LAYER_START`` is refused. A core reset clears the
@@ -230,6 +262,34 @@ run therefore varies the delay before each start and the length of each
 layer, and uses the parity of ``LAYER_CYCLES`` to show that layers ended on
 both phases.
 
+Resets and command toggles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each command and each done clear flips a toggle in the register block, and
+the core keeps a copy of each toggle to see the change. A register reset
+returns the toggles to 0, and a core reset must not disturb the copies. After
+an even number of commands every toggle is back at 0, so a reset there cannot
+show a command that the reset starts by mistake. The bench therefore counts the
+commands that are answered OKAY and the done bits that it clears. The
+``core_reset`` and ``cfg_reset`` runs fail unless every start count is odd
+before their first reset (in mid-traffic) and before their reset after
+completion, and every clear count is odd before the latter. The counts
+restart at 0 with each register reset.
+
+Before the core reset after completion, the bench points ``OFMAP_BASE``,
+``LOAD_CTRL`` and ``DRAIN_CTRL`` at words that nothing else touches, so that
+a command run by mistake writes or reads there. After the register reset the
+registers hold their reset values. Until the next requested command the
+bench then fails on any of these:
+
+* ``rd_ready`` high (the read stream check),
+* a write-stream beat beyond the requested drain,
+* ``irq`` high, with ``LAYER_DONE`` and ``LOAD_DONE`` enabled (core reset) or
+  ``IRQ_ENABLE`` cleared (register reset),
+* a busy bit in ``STATUS``, read every 20 cycles for 400 cycles, or a done bit
+  that appears or, after the register reset, disappears,
+* a changed word anywhere in the buffer, drained whole afterwards.
+
 Throughput
 ----------
 
@@ -253,6 +313,12 @@ The bench sees only the pins, so the following are not checked:
   checked),
 * whether the core reset of ``core_reset`` falls in a hold (the ``cluster``
   case holds often, but the bench cannot see it),
+* the order of writes and reads on the correction SRAM's single port, and
+  whether ``column_fold`` reads a step's corrections after their last write.
+  The ``late_corrections`` case shows a wrong correction in the ofmap, and
+  the assertions in ``column_fold`` and ``cluster_seq`` check that a step's
+  sums and its last MAC cycle wait for its corrections. A bench may not bind
+  a checker into the design, because it also runs on netlists.
 * wrap of a filter load around address 255.
 
 A requantized output changes only when a fault moves its sum by about one

@@ -41,6 +41,57 @@ def pair_cluster(rng, weights, partition, kp, count):
         weights[positions[index]] = value
 
 
+def pair_lanes(rng, weights, partition, kp, counts):
+    positions = [(2 * kp + o, c, kr, kc)
+                 for o in range(2)
+                 for c in range(partition, model.INPUT_CHANNELS, model.PARTITIONS)
+                 for kr in range(3)
+                 for kc in range(3)]
+    chosen = rng.choice(len(positions), size=sum(counts), replace=False)
+    values = model.outlier_values(rng, sum(counts))
+    entries = []
+    for index, value in zip(chosen, values):
+        weights[positions[index]] = value
+        entries.append(model.encode_entry(*positions[index], int(value)))
+    return entries[:counts[0]], entries[counts[0]:]
+
+
+def partition_corrections(layer, lists):
+    padded = np.zeros((model.INPUT_CHANNELS, layer.height + 2, layer.width + 2), dtype=np.int64)
+    padded[:, 1:layer.height + 1, 1:layer.width + 1] = layer.ifmap
+    corrections = []
+    for lanes in lists:
+        correction = np.zeros((layer.out_channels, layer.height, layer.width), dtype=np.int64)
+        for entry in lanes[0] + lanes[1]:
+            k, c, kr, kc, weight = model.decode_entry(entry)
+            correction[k] += weight * padded[c, kr:kr + layer.height, kc:kc + layer.width]
+        corrections.append(correction)
+    return corrections
+
+
+def wrong_corrections_shown(layer, lists):
+    # Share of partition steps whose ofmap shows a lost correction, and the previous step's in its place
+    sums = layer.sums()
+    ofmap = layer.ofmap()
+    steps = [(slice(4 * g, 4 * g + 4), x, slice(2 * kp, 2 * kp + 2))
+             for g in range(layer.row_groups) for x in range(layer.width) for kp in range(layer.out_channels // 2)]
+
+    def shown(changed, rows, x, channels):
+        seen = model.requantize(changed, layer.scale, layer.shift, layer.relu)
+        return bool(np.any(seen != ofmap[channels, rows, x]))
+
+    lost = []
+    stale = []
+    for correction in partition_corrections(layer, lists):
+        for index, (rows, x, channels) in enumerate(steps):
+            without = sums[channels, rows, x] - correction[channels, rows, x]
+            lost.append(shown(without, rows, x, channels))
+            if index > 0:
+                last_rows, last_x, last_channels = steps[index - 1]
+                stale.append(shown(without + correction[last_channels, last_rows, last_x], rows, x, channels))
+    return np.mean(lost), np.mean(stale)
+
+
 def clear_outliers(weights):
     outliers = (weights < -128) | (weights > 127)
     weights[outliers] = np.clip(weights[outliers], -128, 127)
@@ -58,6 +109,7 @@ class Case:
         self.split_filter = False
         self.decoy_lists = False
         self.lane_lists = None
+        self.check_corrections = False
         self.list_limit = model.LANE_ENTRIES
 
     def loads(self):
@@ -297,6 +349,33 @@ def build_cases():
     extreme.decoy_lists = True
     extreme.invalid_share = 0.25
     cases.append(extreme)
+
+    # Corrections that finish as late as the hold allows
+    # Every pair of every partition gets 10 entries split 8 and 2, with the heavy lane alternating, so that
+    # both lanes carry 40 entries and fall behind the array at every step. Equal loads make all four
+    # partitions hold together, so that none has slack from the others.
+    rng = np.random.default_rng(19)
+    ifmap, weights = model.random_layer(rng, 6, 1, 16, 0.0)
+    lists = []
+    for p in range(model.PARTITIONS):
+        lanes = ([], [])
+        for kp in range(8):
+            counts = [2, 8] if (kp + p) % 2 else [8, 2]
+            first, second = pair_lanes(rng, weights, p, kp, counts)
+            lanes[0].extend(first)
+            lanes[1].extend(second)
+        lists.append(lanes)
+    late_layer = requantized(model.Layer(ifmap, weights))
+    rebuilt = model.sums_from_images(late_layer.ifmap_words(), late_layer.height, late_layer.width,
+                                     late_layer.filter_images(), lists, late_layer.out_channels)
+    if not np.array_equal(rebuilt, late_layer.sums()):
+        raise ValueError("late_corrections lane lists do not add up to the layer")
+    late_case = Case("late_corrections", "Late corrections: 6 x 4 ifmap, K = 16, 10 outliers in every pair of "
+                     "every partition, lanes split 8 and 2", late_layer, 19)
+    late_case.lane_lists = lists
+    late_case.invalid_share = 0.25
+    late_case.check_corrections = True
+    cases.append(late_case)
     return cases
 
 
@@ -308,14 +387,21 @@ def main():
         model.check_layer(layer)
         rows, load_count = case.write()
         saturated, zero, distinct = model.spread(layer.ofmap())
-        worst_pair, worst_column = model.lane_load(layer)
-        lanes = [len(lane) for lanes in layer.lane_lists() for lane in lanes]
+        lists = case.lane_lists if case.lane_lists is not None else layer.lane_lists()
+        lanes = [len(lane) for lanes in lists for lane in lanes]
+        worst_column = 4 * max(lanes) / (model.STEP_CYCLES * layer.out_channels // 2)
         print("gen_cases: %-14s %4d rows %2d loads %6d MACs %3d outliers, lanes %2d..%2d, "
               "lane load %.2f, %4.1f%% saturated %4.1f%% zero %3d values"
               % (case.name, rows, load_count, layer.macs, layer.outliers, min(lanes), max(lanes),
                  worst_column, 100 * saturated, 100 * zero, distinct))
         if distinct < 8 or saturated > 0.5:
             raise ValueError("case %s does not spread over the INT8 range" % case.name)
+        if case.check_corrections:
+            lost, stale = wrong_corrections_shown(layer, lists)
+            print("gen_cases: %-14s %.1f%% of partition steps show a lost correction, %.1f%% a stale one"
+                  % (case.name, 100 * lost, 100 * stale))
+            if lost < 1.0 or stale < 1.0:
+                raise ValueError("case %s hides a wrong correction" % case.name)
     print("gen_cases: done")
 
 
