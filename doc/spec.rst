@@ -301,3 +301,12 @@ Sizes and margins
    * - placed setup margin
      - 47 ps
      - 5% of the period, with scan flops, clock gates, OCV and uncertainty
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7ca2861``, the last change under ``rtl/``. The
+second review of the plan (DR-11 to DR-14) called for no RTL change. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit names that reason. Coverage of lines and branches (at least 90%)
+runs in CI with the mutants.

@@ -17,6 +17,10 @@ hand-off views and the full sign-off runs are open, and so is everything after
 placement at the top. Each figure names the run that made it (see `runs/`).
 CI (`make -j 3 ci`) passes on a clean checkout in about 30 minutes.
 
+The RTL is frozen at commit `7ca2861`. From then on, an RTL change needs a
+reason from a report, a review finding or a failing test (see the
+specification, section RTL freeze).
+
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, reference 3x3 layer | 54.4 MACs/cycle or more | 60.92 (seed 1), 60.43 (seed 2) | bench `workload` | met |
