@@ -16,6 +16,11 @@ foreach held $::sram_clock_pins {
   puts "Clock: $inst_name on [$leaf getName]"
 }
 
+# Balance the level's own clocks
+if {[info exists ::env(CLOCK_TCL)]} {
+  source $::env(CLOCK_TCL)
+}
+
 # Time the port budgets against the built tree
 # The SDC is read again here because at_mean_arrival gives the reference pin only once clocks are propagated.
 set ::clock_tree_built 1

@@ -2,12 +2,14 @@
 
 # Take the SRAM clock pins off their nets
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
-# of the flops, so they are hung on the register tree once it is built.
+# of the flops, so they are hung on the register tree once it is built. A hardened
+# partition stays on its net, so that the tree reaches its pin early by the insertion
+# delay that its Liberty gives.
 set ::sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
+  if {[lsearch -exact $::env(SRAM_MACROS) [[$inst getMaster] getName]] < 0} {
     continue
   }
   set net [$iterm getNet]

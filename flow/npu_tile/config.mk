@@ -41,4 +41,11 @@ export SLOW_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_slow.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_fast.lib
 export TYPICAL_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_typical.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/pe_cluster.gds
+
+# Clock balancing around the tree
+# Each bank's SRAM is the only load of its own clock gate, so it stays on the gate.
+export PRE_CTS_TCL = $(FLOW_LIB)/cts_hold_srams.tcl
+export CLOCK_TCL = $(FLOW_DIR)/npu_tile/clock.tcl
+export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/pe_cluster_slow.lib
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 endif

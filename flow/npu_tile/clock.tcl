@@ -1,0 +1,237 @@
+# Top clock balancing
+
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set delay_cell $::env(CLOCK_DELAY_CELL)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the partition's insertion delay from its slow view
+set view [open $::env(PARTITION_SLOW_LIB)]
+set text [read $view]
+close $view
+set insertion 0.0
+foreach {match values} [regexp -all -inline {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text] {
+  set insertion [expr {max($insertion, $values)}]
+}
+if {$insertion <= 0.0} {
+  utl::error FLW 950 "No max_clock_tree_path in $::env(PARTITION_SLOW_LIB)"
+}
+puts [format "Clock: partition insertion delay %.1f ps at the slow corner" $insertion]
+
+# Balance at the slow corner, or at the only one loaded
+set ::balance_corner [expr {[info exists ::env(CORNERS)] ? "slow" : ""}]
+
+# Read the late arrival at a pin
+# The property forces the arrival search at the pin, which a path walk on the vertex does not.
+proc pin_arrival {pin clock} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 951 "No arrival of $clock at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc is_partition {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] && [lsearch -exact $::env(SRAM_MACROS) [$master getName]] < 0}]
+}
+
+proc branch_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc reaches_partition {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_partition [$iterm getInst]]} {
+      return 1
+    }
+  }
+  foreach branch [branch_nets $net] {
+    if {[reaches_partition $branch]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the register branch below the clock root
+# The tree builder gives the partitions and the registers branches of their own, and the
+# register branch is the one that reaches no partition.
+proc register_branch {root} {
+  set net $root
+  for {set level 0} {$level < 6} {incr level} {
+    set branches [branch_nets $net]
+    if {[llength $branches] == 1} {
+      set net [lindex $branches 0]
+      continue
+    }
+    set free [lmap branch $branches {expr {[reaches_partition $branch] ? [continue] : $branch}}]
+    if {[llength $free] == 1 && [llength $branches] > 1} {
+      return [lindex $free 0]
+    }
+    break
+  }
+  utl::error FLW 953 "No register branch of its own below [$root getName]"
+}
+
+proc partition_registers {insertion} {
+  set times {}
+  foreach inst [get_cells u_cluster*] {
+    dict set times [get_full_name $inst] [expr {[pin_arrival [get_pins [get_full_name $inst]/core_clk] core_clk] + $insertion}]
+  }
+  return $times
+}
+
+# Clock each bank SRAM with the registers
+# A bank's gate hangs on a register leaf, and the gate and its wire to the SRAM add
+# close to 200 ps. The gate moves up its branch to the net whose arrival takes that back.
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] core_clk]
+    }
+  }
+  return ""
+}
+
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set core_mean [mean_clock_arrival core_clk $::balance_corner]
+foreach held $::sram_clock_pins {
+  set gate [$block findInst [lindex $held 0]]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gate_clock [$gate findITerm CLK]
+  set sram_clock ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sram_clock [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set late [expr {[pin_arrival $sram_clock core_clk] - $core_mean}]
+  set net [$gate_clock getNet]
+  set best $net
+  set best_error [expr {abs($late)}]
+  set here [net_arrival $net]
+  for {set parent [parent_net $net]} {$parent ne "NULL"} {set parent [parent_net $parent]} {
+    set there [net_arrival $parent]
+    if {$there eq ""} {
+      break
+    }
+    set error [expr {abs($late - ($here - $there))}]
+    if {$error < $best_error} {
+      set best $parent
+      set best_error $error
+    }
+  }
+  if {$best ne $net} {
+    $gate_clock disconnect
+    $gate_clock connect $best
+    estimate_parasitics -placement
+  }
+  puts [format "Clock: %s on %s, SRAM clock %.1f ps from the register mean, %.1f before the move" \
+    [$gate getName] [$best getName] [expr {[pin_arrival $sram_clock core_clk] - $core_mean}] $late]
+}
+
+# Hold each partition's registers level with the top's
+# The tree builder aims each partition pin at the top mean less the insertion delay but
+# stops short. The later of the two sets the target: the register branch is delayed up
+# to the latest partition, and each earlier partition pin gets delay buffers of its own.
+set core_port [$block findBTerm core_clk]
+set branch [register_branch [$core_port getNet]]
+set branch_name [$branch getName]
+foreach iterm [$branch getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set branch_location [pin_location $iterm]
+  }
+}
+set core_mean [mean_clock_arrival core_clk $::balance_corner]
+set target [tcl::mathfunc::max $core_mean {*}[dict values [partition_registers $insertion]]]
+puts [format "Clock: core_clk registers at %.1f ps on branch %s, partitions' registers up to %.1f ps" \
+  $core_mean $branch_name $target]
+set added 0
+set step 20.0
+while {$target - $core_mean > $step / 2 && $added < 30} {
+  set before $core_mean
+  insert_buffer -buffer_cell $delay_cell -net [get_nets $branch_name] -location $branch_location -buffer_name core_clk_register_delay$added
+  incr added
+  estimate_parasitics -placement
+  set core_mean [mean_clock_arrival core_clk $::balance_corner]
+  set step [expr {$core_mean - $before}]
+}
+puts [format "Clock: core_clk registers at %.1f ps after %d delay buffers" $core_mean $added]
+
+foreach inst [get_cells u_cluster*] {
+  set name [get_full_name $inst]
+  set pin [get_pins $name/core_clk]
+  set iterm [$block findITerm $name/core_clk]
+  set added 0
+  set step 20.0
+  while 1 {
+    set arrival [pin_arrival $pin core_clk]
+    if {$core_mean - ($arrival + $insertion) <= $step / 2 || $added >= 30} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [pin_location $iterm] \
+      -buffer_name ${name}_clock_delay$added
+    incr added
+    estimate_parasitics -placement
+    set step [expr {[pin_arrival $pin core_clk] - $arrival}]
+  }
+  puts [format "Clock: %s pin at %.1f ps, registers at %.1f ps, %.1f ps from the top mean, %d delay buffers" \
+    $name $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $core_mean}] $added]
+}
+
+# Balance cfg_clk to core_clk at the register block
+# Both clocks come from one source, so every crossing between them is timed as a plain
+# synchronous path. The short cfg_clk tree would otherwise clock the register block well
+# ahead of the core registers that it talks to.
+set port [$block findBTerm cfg_clk]
+set box [$port getBBox]
+set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu + 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+set core_mean [mean_clock_arrival core_clk $::balance_corner]
+set added 0
+set step 20.0
+while 1 {
+  set cfg_mean [mean_clock_arrival cfg_clk $::balance_corner]
+  set late [expr {$core_mean - $cfg_mean}]
+  if {$late <= $step / 2 || $added >= 40} {
+    break
+  }
+  insert_buffer -buffer_cell $delay_cell -net [get_nets [[$port getNet] getName]] -location $location \
+    -buffer_name cfg_clk_delay$added
+  incr added
+  estimate_parasitics -placement
+  set step [expr {[mean_clock_arrival cfg_clk $::balance_corner] - $cfg_mean}]
+}
+puts [format "Clock: cfg_clk mean arrival %.1f ps against core_clk %.1f ps, %d delay buffers" \
+  $cfg_mean $core_mean $added]
