@@ -3,6 +3,12 @@ include = "signoff/pe_cluster.limits.toml"
 design = "designs/pe_cluster.json"
 patience = 4
 
+# Flow results
+[files]
+synth = "build/pe_cluster/results/asap7/pe_cluster/base/1_2_yosys.v"
+odb = "build/pe_cluster/results/asap7/pe_cluster/base/6_final.odb"
+gds = "build/pe_cluster/results/asap7/pe_cluster/base/6_final.gds"
+
 # Macro models
 [[macro]]
 name = "fakeram_256x64"
