@@ -61,3 +61,34 @@ ci: lock signoff-function ci-flow signoff-early
 .PHONY: xcheck
 xcheck:
 	$(PYTHON) scripts/xcheck.py
+
+# =============================================================================
+# Full sign-off
+# =============================================================================
+#
+# Rebuilds both levels to GDS and their views, runs the sign-off command at each level,
+# then the project's own checks. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did.
+
+PE_RESULTS = build/pe_cluster/results/asap7/pe_cluster/base
+PE_REPORTS = build/pe_cluster/reports/asap7/pe_cluster/base
+TILE_RESULTS = build/npu_tile/results/asap7/npu_tile/base
+TILE_REPORTS = build/npu_tile/reports/asap7/npu_tile/base
+SIGNOFF_STEPS = \
+  "signoff run signoff/pe_cluster.toml -j $(JOBS)" \
+  "signoff run signoff/npu_tile.toml -j $(JOBS)" \
+  "$(PYTHON) scripts/scan_shift.py --netlist $(PE_RESULTS)/6_final.v --chains $(PE_REPORTS)/scan_chains.txt --work build/scan/pe_cluster" \
+  "$(PYTHON) scripts/scan_shift.py --netlist $(TILE_RESULTS)/6_final.v --chains $(TILE_REPORTS)/scan_chains.txt --block $(PE_RESULTS)/6_final.v $(PE_REPORTS)/scan_chains.txt --work build/scan/npu_tile" \
+  "$(PYTHON) scripts/xcheck.py" \
+  "$(PYTHON) scripts/flat_timing.py" \
+  "$(PYTHON) scripts/measure.py"
+
+.PHONY: signoff
+signoff: views-pe_cluster views-npu_tile
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; \
+	echo "signoff: every step passed"
