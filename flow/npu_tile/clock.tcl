@@ -7,17 +7,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Read the partition's insertion delay from its slow view
+# The view gives the earliest and the latest register of the partition, and the midpoint
+# stands for their mean, as the top's registers are taken at their mean.
 set view [open $::env(PARTITION_SLOW_LIB)]
 set text [read $view]
 close $view
-set insertion 0.0
-foreach {match values} [regexp -all -inline {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text] {
-  set insertion [expr {max($insertion, $values)}]
+set pattern {timing_type\s*:\s*(min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+set bounds [dict create]
+foreach {match kind value} [regexp -all -inline $pattern $text] {
+  dict set bounds $kind $value
 }
-if {$insertion <= 0.0} {
-  utl::error FLW 950 "No max_clock_tree_path in $::env(PARTITION_SLOW_LIB)"
+if {![dict exists $bounds min] || ![dict exists $bounds max]} {
+  utl::error FLW 950 "No min and max clock_tree_path in $::env(PARTITION_SLOW_LIB)"
 }
-puts [format "Clock: partition insertion delay %.1f ps at the slow corner" $insertion]
+set bounds [list [dict get $bounds min] [dict get $bounds max]]
+set insertion [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
+puts [format "Clock: partition insertion delay %.1f to %.1f ps at the slow corner, %.1f taken" \
+  {*}$bounds $insertion]
 
 # Balance at the slow corner, or at the only one loaded
 set ::balance_corner [expr {[info exists ::env(CORNERS)] ? "slow" : ""}]
