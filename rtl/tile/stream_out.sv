@@ -108,53 +108,41 @@ module stream_out (
     end
   end
 
-  logic [3:0]   queue_valid;
   logic [127:0] queue_data [4];
   logic         queue_last [4];
-  logic [5:0]   occupied;
-  logic [3:0]   queue_fill;
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   queue_count;
 
-  // Find the entry that takes a returned beat
-  assign occupied = {1'b0, queue_valid, 1'b1};
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (accept) begin
-        queue_fill[i] = drain_return_valid && occupied[i + 1] && !occupied[i + 2];
-      end else begin
-        queue_fill[i] = drain_return_valid && occupied[i] && !occupied[i + 1];
-      end
-    end
-  end
-
-  // Queue the returned beats, with entry 0 driving the pins
+  // Queue the returned beats in a ring of four
+  // The credits keep a slot free for every read in flight, so a returned beat is always written.
+  // wr_ready moves only the read pointer and the count, which keeps the input port off the data registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
       for (int i = 0; i < 4; i++) begin
         queue_data[i] <= '0;
         queue_last[i] <= 1'b0;
       end
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (queue_fill[i]) begin
-          queue_valid[i] <= 1'b1;
-          queue_data[i] <= drain_return_data;
-          queue_last[i] <= last_return;
-        end else if (accept) begin
-          queue_valid[i] <= occupied[i + 2];
-          if (i < 3) begin
-            queue_data[i] <= queue_data[i + 1];
-            queue_last[i] <= queue_last[i + 1];
-          end
-        end
+      if (drain_return_valid) begin
+        queue_data[write_pointer] <= drain_return_data;
+        queue_last[write_pointer] <= last_return;
+        write_pointer <= write_pointer + 2'd1;
       end
+      if (accept) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + 3'(drain_return_valid) - 3'(accept);
     end
   end
 
-  assign wr_valid = queue_valid[0];
-  assign wr_data = queue_data[0];
-  assign wr_last = queue_last[0];
+  // Drive the pins from the oldest entry
+  assign wr_valid = queue_count != 3'd0;
+  assign wr_data = queue_data[read_pointer];
+  assign wr_last = queue_last[read_pointer];
   assign finish = accept && wr_last;
 
 endmodule
