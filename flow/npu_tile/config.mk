@@ -18,7 +18,7 @@ export ADDITIONAL_LIBS += $(PARTITION_RESULTS)/pe_cluster_slow.lib
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/npu_tile/outline.tcl
 export DIE_MARGIN = 1.08
 export PARTITION_CHANNEL = 4.32
-export BAND_STRIP = 9
+export BAND_STRIP = 20
 
 # Floorplan and grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
