@@ -106,8 +106,12 @@ proc partition_registers {insertion} {
 }
 
 # Clock each bank SRAM with the registers
-# A bank's gate hangs on a register leaf, and the gate and its wire to the SRAM add
-# close to 200 ps. The gate moves up its branch to the net whose arrival takes that back.
+# A bank's gate is an ICGx1, and on its own it drives the SRAM's 25 fF clock pin with a
+# 400 ps slew and 210 ps of delay. A clock buffer beside the SRAM takes that load. The
+# gate then moves up its branch to the net whose arrival takes back the rest, among the
+# nets driven from nearby, so that no long wire loads the upper tree.
+set sram_buffer_cell $::env(SRAM_CLOCK_BUFFER)
+set nearby [expr {60.0 * $::dbu}]
 proc net_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -143,14 +147,24 @@ foreach held $::sram_clock_pins {
       set sram_clock [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
+  set sram_iterm [sta::sta_to_db_pin $sram_clock]
+  insert_buffer -buffer_cell $sram_buffer_cell -load_pins $sram_clock -location [pin_location $sram_iterm] \
+    -buffer_name [$gate getName]_sram_buffer
+  estimate_parasitics -placement
   set late [expr {[pin_arrival $sram_clock core_clk] - $core_mean}]
+  set gate_box [$gate getBBox]
   set net [$gate_clock getNet]
   set best $net
   set best_error [expr {abs($late)}]
   set here [net_arrival $net]
   for {set parent [parent_net $net]} {$parent ne "NULL"} {set parent [parent_net $parent]} {
     set there [net_arrival $parent]
-    if {$there eq ""} {
+    set driver [net_driver_box $parent]
+    if {$there eq "" || $driver eq "NULL"} {
+      break
+    }
+    set distance [expr {abs([$driver xMin] - [$gate_box xMin]) + abs([$driver yMin] - [$gate_box yMin])}]
+    if {$distance > $nearby} {
       break
     }
     set error [expr {abs($late - ($here - $there))}]
@@ -164,7 +178,7 @@ foreach held $::sram_clock_pins {
     $gate_clock connect $best
     estimate_parasitics -placement
   }
-  puts [format "Clock: %s on %s, SRAM clock %.1f ps from the register mean, %.1f before the move" \
+  puts [format "Clock: %s on %s with a buffer at the SRAM, SRAM clock %.1f ps from the register mean, %.1f before the move" \
     [$gate getName] [$best getName] [expr {[pin_arrival $sram_clock core_clk] - $core_mean}] $late]
 }
 
@@ -241,3 +255,10 @@ while 1 {
 }
 puts [format "Clock: cfg_clk mean arrival %.1f ps against core_clk %.1f ps, %d delay buffers" \
   $cfg_mean $core_mean $added]
+
+# Drop the scan enable's setup checks from the flow's repair
+# Both sign-off modes hold scan_en and test_mode constant, so their setup paths at the
+# functional period are never judged, while their 10,800-sink trees in each partition
+# otherwise take the top's worst slack and most of its repair. Their hold checks stay,
+# and the written SDC carries this exception only into the flow's later stages.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

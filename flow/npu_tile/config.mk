@@ -48,4 +48,5 @@ export PRE_CTS_TCL = $(FLOW_LIB)/cts_hold_srams.tcl
 export CLOCK_TCL = $(FLOW_DIR)/npu_tile/clock.tcl
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/pe_cluster_slow.lib
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 endif
