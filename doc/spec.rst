@@ -305,8 +305,24 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7ca2861``, the last change under ``rtl/``. The
-second review of the plan (DR-11 to DR-14) called for no RTL change. From the freeze on, an RTL
-change needs a reason from a report, a review finding or a failing test, and
-its commit names that reason. Coverage of lines and branches (at least 90%)
-runs in CI with the mutants.
+The RTL was frozen at commit ``7ca2861``, the last change under ``rtl/``
+then. The second review of the plan (DR-11 to DR-14) called for no RTL
+change. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - unit
+     - change
+     - reason
+   * - ``5b5aeaf``
+     - ``stream_out``
+     - the output queue became a ring of four entries with read and write
+       pointers, so that ``wr_ready`` no longer enables the 512 data
+       registers
+     - the top's clock-tree run missed setup by 79 ps at SS from
+       ``wr_ready`` into the queue's data registers
+
+Coverage of lines and branches (at least 90%) runs in CI with the mutants.

@@ -18,8 +18,8 @@ placement at the top. Each figure names the run that made it (see `runs/`).
 CI (`make -j 3 ci`) passes on a clean checkout in about 30 minutes.
 
 The RTL is frozen at commit `7ca2861`. From then on, an RTL change needs a
-reason from a report, a review finding or a failing test (see the
-specification, section RTL freeze).
+reason from a report, a review finding or a failing test, and the
+specification (section RTL freeze) lists each one since.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
