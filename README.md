@@ -8,14 +8,17 @@ the fabric streams and an AXI4-Lite register port, and places the partition
 `pe_cluster` (a 4 x 4 row-stationary PE array with its outlier lanes and
 filter, correction and list SRAMs) four times.
 
-![npu_tile placed (run t3)](runs/img/npu_tile_placed.png)
+![pe_cluster routed (run b3)](runs/img/pe_cluster_final.png)
 
-**The design is not signed off.** Both levels are placed at full size on their
-floorplans and meet the placed timing target. The partition has a clock tree
-and a global route with no overflow (run b2); detailed routing, GDS, the
-hand-off views and the full sign-off runs are open, and so is everything after
-placement at the top. Each figure names the run that made it (see `runs/`).
-CI (`make -j 3 ci`) passes on a clean checkout in about 30 minutes.
+**The design is not signed off.** The partition `pe_cluster` has been taken
+to GDS and hand-off views (run b3), and its full sign-off run ends OPEN: every
+check passes except the static IR drop and 70 slew misses, both listed in
+`signoff/pending`. The top `npu_tile` has its clock tree (runs t4 to t6) but
+no route yet: its global route overflowed among the inner banks, and run t7
+with wider bank pin channels and centre was still running at the time of
+this commit. The top's GDS, its sign-off run and flat timing are therefore
+open. Each figure names the run that made it (see `runs/`). CI
+(`make -j 3 ci`) passes on a clean checkout in about 25 minutes.
 
 The RTL is frozen at commit `7ca2861`. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test, and the
@@ -24,23 +27,53 @@ specification (section RTL freeze) lists each one since.
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, reference 3x3 layer | 54.4 MACs/cycle or more | 60.92 (seed 1), 60.43 (seed 2) | bench `workload` | met |
-| placed WNS at SS, pe_cluster | -0.047 ns or better | -0.002 ns (TNS -0.002 ns) | p5 | met |
+| setup and hold, pe_cluster, both modes, SS/TT/FF, extracted | no negative slack | setup +0.017 ns (func SS), hold +0.004 ns (FF) | b3, `signoff run` | met |
+| setup and hold, npu_tile | no negative slack | after the tree, before routing: setup -0.033 ns, hold +0.020 ns SS, +0.007 ns FF | t6 | open |
+| placed WNS at SS, pe_cluster | -0.047 ns or better | +0.001 ns | b3 | met |
 | placed WNS at SS, npu_tile | -0.047 ns or better | -0.005 ns (TNS -0.137 ns) | t3 | met |
-| partition utilization | 56% | 55.75% | p5 | met |
-| partition outline | 1.2:1 | 1.198:1 (145.6 x 121.5 um) | p5 | met |
-| channels between partitions | 12 um or less | 4.3 um | t2 | met |
-| SLVT share, each level | 32% or less | 0% (LVT and RVT only) | p5, t3 | met |
-| cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,356 synthesized | p5 | within bound, far above the estimate |
+| partition utilization (after placement) | 56% | 55.76% (60.2% in the final layout) | b3, `scripts/measure.py` | met |
+| partition outline | 1.2:1 | 1.198:1 (145.6 x 121.5 um) | b3 | met |
+| channels between partitions | 12 um or less | 4.3 um | t6 | met |
+| SLVT share, each level | 32% or less | 0% (LVT and RVT only) | b3, t6 | met |
+| static IR drop at 1.25 x peak, pe_cluster | 0.5% | 2.53% VDD, 4.36% VSS, at an SRAM's supply pins | b3 | missed, pending |
+| static IR drop, npu_tile | 1.9% | not run | | open |
+| slew, capacitance, fanout, pe_cluster | Liberty and SDC limits | 70 pins over 320 ps, worst 394 ps | b3 | missed, pending |
+| DRC, LVS, pe_cluster | clean | DRC and LVS pass | b3 | met |
+| DRC, LVS, antennas, npu_tile | clean | not run | | open |
+| scan chains | every chain shifts | 4 of 4 partition chains pass on the final netlist | b3, `scripts/scan_shift.py` | met at the partition |
+| cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,352 synthesized | b3 | within bound, far above the estimate |
 | cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 29,154 synthesized | t3 | within bound, above the estimate |
 | mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | `signoff --only mutants` | met |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage` | met |
-| setup and hold, both modes, all corners, extracted | no negative slack | partition at global route, estimated: setup -0.019 ns (scan enable), hold +0.033 ns SS, +0.010 ns FF | b2 | open |
-| static IR drop at 1.25 x peak | 0.5% partition, 1.9% tile | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| power at the peak workload, pe_cluster | | 38.7 mW (typical corner) | b3 | reported |
 
-Figures at SS rest on the SRAMs' typical-only timing views with a 10% derate,
-so every SRAM path is an estimate. The top's figures rest on the partition's
-abstract from its placed stage, with ideal clocks, so they are estimates too.
+Figures that involve an SRAM path rest on the SRAMs' typical-only timing
+views with a 10% derate, so they are estimates. The top's figures rest on the
+partition's views, and runs t4 and t5 on views from the partition's global
+route, so they are estimates too.
+
+Open, plainly:
+
+* The top has no route, GDS, sign-off run or flat timing yet (runs t6, t7).
+* The partition's IR drop and slew misses need a grid change at the SRAMs
+  and a repair on the routed database.
+* A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
+  need partial sums kept across channel groups and double-buffered windows,
+  which are not built.
+* The top's register tree sits near 700 ps at SS, twice the partition's own
+  insertion, because the tree builder and the balancing script both add
+  delay to meet the partitions' views.
+* The bound check on the correction port (every folded correction equal to
+  a shadow of the correction SRAM) exists only outside the repository,
+  because sign-off refuses a `bind` into the design from the testbench. The
+  assertions in `column_fold` and `cluster_seq` and the output comparison
+  cover that case instead.
+* The scan enable's transitions between shift and capture are timed in
+  neither sign-off mode, since both hold `scan_en` constant.
+* `flow/lib/cts_pre.tcl` (used by the partition run b3) and
+  `flow/lib/cts_hold_srams.tcl` (used by the top) do the same job, the
+  second also for gated SRAMs; the partition moves to the second at its next
+  run.
 
 ## Layout
 
@@ -53,7 +86,7 @@ abstract from its placed stage, with ideal clocks, so they are estimates too.
 | `tests/` | generated cases, the four-state and scan-shift testbenches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow (OpenROAD flow scripts with the project's own Tcl) |
-| `scripts/` | the project's own checks: floorplan targets, four-state check, scan shift |
+| `scripts/` | the project's own checks: floorplan targets, four-state check, scan shift, flat timing, measurements, bump sources |
 | `designs/`, `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
 | `doc/` | specification, interface, units, constraints, verification and design review |
 | `runs/` | the table of runs, their records and the layout pictures |
@@ -70,7 +103,14 @@ NumPy.
     make xcheck      # four-state check of the tile in Icarus
     make cases       # regenerate tests/cases from the model
     make place-pe_cluster report-pe_cluster check-floorplan-pe_cluster
-    make place-npu_tile report-npu_tile check-floorplan-npu_tile
+    make views-pe_cluster  # the partition to GDS, with LEF, Liberty by corner, netlist, SPEF, SDC
+    make views-npu_tile    # the same for the top, after the partition
+    make signoff           # both levels from scratch, signoff at each, and the own checks below
+
+`make signoff` runs `signoff run` at both levels, then `scripts/scan_shift.py`
+at each level, `scripts/xcheck.py`, `scripts/flat_timing.py` and
+`scripts/measure.py`, and fails at the end if any step failed. It takes
+several hours.
 
 `make -j 3 ci` compares the locked limits, runs `signoff` (design, bench,
 coverage, mutants) at both levels, runs the partition's flow through global
