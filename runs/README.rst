@@ -132,3 +132,47 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,356 / 60,475 instances after repair
      - 58%
      - :doc:`pe_cluster_backend_2`
+   * - b3
+     - pe_cluster
+     - GDS and views, full sign-off (OPEN: ir, electrical)
+     - +0.017 (func SS, sign-off)
+     - 0.000
+     - +0.024 (SS), +0.004 (FF)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 57,352 / 62,926 standard cells in the final layout
+     - 55.76% placed, 60.2% final
+     - :doc:`pe_cluster_backend_3`
+   * - t4
+     - npu_tile
+     - clock tree (partition views from its global route; stopped)
+     - -0.106 (functional SDC, tree database)
+     - -43.823
+     - +0.008 (SS)
+     - not reached
+     - not reached
+     - 29,154 / not counted
+     - 77%
+     - :doc:`npu_tile_backend_1`
+   * - t5
+     - npu_tile
+     - global route (stopped, overflow)
+     - -0.073
+     - -19.844
+     - +0.024 (SS), +0.007 (FF)
+     - not converged
+     - not reached
+     - 29,154 / not counted
+     - 77%
+     - :doc:`npu_tile_backend_1`
+   * - t6
+     - npu_tile
+     - global route (stopped, overflow 1,968 after 20 extra iterations)
+     - -0.033
+     - -0.092
+     - +0.020 (SS), +0.007 (FF)
+     - 1,968
+     - not reached
+     - ring queue, band 66 um
+     - not measured
+     - :doc:`npu_tile_backend_1`
