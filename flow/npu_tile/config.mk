@@ -23,8 +23,8 @@ export BAND_STRIP = 20
 # Floorplan and grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/npu_tile/pdn.tcl
-export BANK_PIN_CHANNEL = 10
-export BAND_CENTRE_WIDTH = 32
+export BANK_PIN_CHANNEL = 16
+export BAND_CENTRE_WIDTH = 48
 export STRAP_PITCH = 10
 
 # Routing layers
