@@ -219,14 +219,18 @@ Tile
 The four partitions stand in one row along the north edge with at most 12 um
 of plain channel between them, ``u_cluster0`` and ``u_cluster1`` at R0 and
 ``u_cluster2`` and ``u_cluster3`` mirrored, so that every partition's
-``xb_`` and ``col_`` pins face the centre. A band about 55 um tall along the
+``xb_`` and ``col_`` pins face the centre. A band 66 um tall along the
 south edge holds the top's logic and the eight banks, in two groups of four
 either side of the centre, in pairs that face each other across a shared pin
 channel. The crossbar, the reduction and the stream engines sit at the
 centre, under the boundary between ``u_cluster1`` and ``u_cluster2``. The
 ``rd_`` and ``wr_`` pins and ``core_clk`` are at the middle of the south edge,
 and the AXI4-Lite pins, ``irq``, ``cfg_clk`` and ``cfg_rst_n`` on the west
-edge. The tile is 597 x 179 um (run t2).
+edge. Each pair's shared pin channel is 16 um wide and the centre between the
+two groups is 48 um wide, because the global route of run t6 overflowed with
+10 um channels and a 32 um centre. The farthest bank pin then lies about
+102 um from the centre, inside the read path's 120 um. The tile is
+597.456 x 190.080 um (run t7).
 
 Power
 ~~~~~
