@@ -87,15 +87,18 @@ testbench (``+test=NAME``).
      - serious
      - Each bump is a 16 um pad with at least two M9 straps of its rail under
        it; the drop is shared as 0.5% (partition) and 1.9% (tile).
-     - ``signoff`` ir at both levels on the peak workload (not run yet)
+     - ``signoff`` ir at both levels on the peak workload, with the tile fed
+       at its bump pads. Partition (run b3): 2.53% VDD and 4.36% VSS at an
+       SRAM's supply pins, against 0.5%, listed as open. Tile: not run yet.
    * - DR-10
      - With ``test_mode`` held at 1 in the flow, OpenSTA passes no edge through
        the clock gates, so shift paths got no hold repair.
      - moderate
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and each
-       sign-off mode sets them by case analysis.
-     - ``signoff`` timing in mode ``shift`` at the fast corner at both levels
-       (not run yet)
+       sign-off mode sets them by case analysis (mode ``shift`` holds only
+       ``scan_en``, see DR-13).
+     - ``signoff`` timing in mode ``shift`` at the fast corner at both levels.
+       Partition (run b3): hold +0.004 ns. Tile: not run yet.
    * - DR-11
      - After an odd number of commands a toggle stands at 1. A core reset
        that cleared the core's copy, or a register reset that cleared the
