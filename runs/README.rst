@@ -176,3 +176,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - ring queue, band 66 um
      - not measured
      - :doc:`npu_tile_backend_1`
+   * - t7
+     - npu_tile
+     - detailed routing (running at this commit)
+     - -0.006 (global route)
+     - not recorded
+     - +0.010 after repair (SS)
+     - 0
+     - not reached
+     - pin channels 16 um, centre 48 um
+     - not measured
+     - :doc:`npu_tile_backend_1`

@@ -126,3 +126,17 @@ Each pin channel takes the pins of two banks (about 280) in 10 um, and the
 crossbar at the centre draws all of them. Run t7 widens the pin channels to
 16 um and the centre to 48 um. The farthest bank pin then stands about
 102 um from the centre, inside the 120 um that the read path allows.
+
+Run t7: wider pin channels and centre
+-------------------------------------
+
+With 16 um pin channels and a 48 um centre the tree balanced as before
+(registers at 688.3 ps mean at SS, partitions within 6 ps, banks within 30
+ps, ``cfg_clk`` at 683.8 ps with 21 delay buffers). After the tree's repair
+setup was -39.3 ps (TNS -85 ps) and hold +20.1 ps at SS, +3.7 ps at FF. The
+global route converged with no overflow after 18 extra iterations (overflow
+227, 36 and 3 at iterations 5, 10 and 15), with M2 18%, M4 19% and M6 18%
+used. Repair after global routing reached -0.006 ps setup and inserted 704
+hold buffers, most of them on the partitions' ``col_`` outputs into the
+reduction's input registers (hold -47.8 ps before repair). Detailed routing
+runs at 12 threads.
