@@ -178,7 +178,7 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - :doc:`npu_tile_backend_1`
    * - t7
      - npu_tile
-     - detailed routing (running at this commit)
+     - detailed routing (stopped, DRT-0255 at the pin edge of ``u_bank4``)
      - -0.006 (global route)
      - not recorded
      - +0.010 after repair (SS)

@@ -138,5 +138,21 @@ global route converged with no overflow after 18 extra iterations (overflow
 227, 36 and 3 at iterations 5, 10 and 15), with M2 18%, M4 19% and M6 18%
 used. Repair after global routing reached -0.006 ps setup and inserted 704
 hold buffers, most of them on the partitions' ``col_`` outputs into the
-reduction's input registers (hold -47.8 ps before repair). Detailed routing
-runs at 12 threads.
+reduction's input registers (hold -47.8 ps before repair).
+
+Detailed routing at 12 threads stopped after 8 minutes 49 seconds, in its
+first pass:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net bank_wdata\[298\] in worker of routeBox ( 339150 31920 ) ( 343140 35910 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net u_bank4/u_ram/net7264 in worker of routeBox ( 339150 39900 ) ( 343140 43890 ).
+   Failed to find a path between pin u_bank4/u_ram/u_ram/clk and source aps:
+   ( 531 741 0 ) (Idx) / ( 341793 42705 ) (coords)
+
+Every failing route box lies at the east edge of ``u_bank4`` (x = 339 to
+343 um, where its mirrored pins stand), and one of the nets is that SRAM's
+new clock buffer net. The placer has put clock leaf buffers and crossbar
+cells within 2 to 6 um of that pin edge. The cause is not yet found; the
+first things to look at are the pin access of the mirrored bank next to the
+centre, and a placement keep-out along each bank's pin edge.

@@ -14,9 +14,10 @@ filter, correction and list SRAMs) four times.
 to GDS and hand-off views (run b3), and its full sign-off run ends OPEN: every
 check passes except the static IR drop and 70 slew misses, both listed in
 `signoff/pending`. The top `npu_tile` has its clock tree (runs t4 to t6) but
-no route yet: its global route overflowed among the inner banks, and run t7
-with wider bank pin channels and centre was still running at the time of
-this commit. The top's GDS, its sign-off run and flat timing are therefore
+no route yet: its global route overflowed among the inner banks (run t6),
+and with wider bank pin channels and centre it converged (run t7), but
+detailed routing then stopped on nets at the pin edge of one bank
+(DRT-0255). The top's GDS, its sign-off run and flat timing are therefore
 open. Each figure names the run that made it (see `runs/`). CI
 (`make -j 3 ci`) passes on a clean checkout in about 25 minutes.
 
@@ -54,7 +55,8 @@ route, so they are estimates too.
 
 Open, plainly:
 
-* The top has no route, GDS, sign-off run or flat timing yet (runs t6, t7).
+* The top has no route, GDS, sign-off run or flat timing yet (runs t6, t7):
+  detailed routing fails at the pin edge of `u_bank4`.
 * The partition's IR drop and slew misses need a grid change at the SRAMs
   and a repair on the routed database.
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
