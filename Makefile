@@ -21,7 +21,11 @@ help:
 # a stage only when their content changes. Add flow variables for a trial run with
 # FLOW_ARGS, for example FLOW_ARGS="--set PLACE_DENSITY=0.65".
 
-FLOW_SETTINGS = --set NUM_CORES=6 \
+# Each level runs at a fixed thread count, since detailed routing and repair give
+# thread-dependent results: the partition at 6 (run b3), the tile at 12 (run t8).
+THREADS_pe_cluster = 6
+THREADS_npu_tile = 12
+FLOW_SETTINGS = --set NUM_CORES=$(THREADS_$(1)) \
                 --set 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
                 $(FLOW_ARGS)
 STAGE = $(PYTHON) flow/stage.py
@@ -31,20 +35,20 @@ define FLOW_LEVEL_TARGETS
 .PHONY: cts-$(1) global-route-$(1) route-$(1) finish-$(1) views-$(1)
 
 synth-$(1): $(2)
-	$$(STAGE) $(1) synth $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) synth $$(call FLOW_SETTINGS,$(1))
 
 floorplan-$(1): $(2)
-	$$(STAGE) $(1) floorplan $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) floorplan $$(call FLOW_SETTINGS,$(1))
 
 global-place-$(1): $(2)
-	$$(STAGE) $(1) global_place $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) global_place $$(call FLOW_SETTINGS,$(1))
 
 place-$(1): $(2)
-	$$(STAGE) $(1) place $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) place $$(call FLOW_SETTINGS,$(1))
 
 report-$(1): place-$(1)
-	$$(STAGE) $(1) run flow/report.tcl --set REPORT_STAGE=3_3_place_gp $$(FLOW_SETTINGS)
-	$$(STAGE) $(1) run flow/report.tcl --set REPORT_STAGE=3_place $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) run flow/report.tcl --set REPORT_STAGE=3_3_place_gp $$(call FLOW_SETTINGS,$(1))
+	$$(STAGE) $(1) run flow/report.tcl --set REPORT_STAGE=3_place $$(call FLOW_SETTINGS,$(1))
 	$$(PYTHON) flow/layout_image.py build/$(1)/results/asap7/$(1)/base/3_place.odb \
 	  build/$(1)/reports/asap7/$(1)/base/placed.png
 
@@ -52,19 +56,19 @@ check-floorplan-$(1): place-$(1)
 	$$(PYTHON) scripts/check_floorplan.py $(1)
 
 cts-$(1): $(3)
-	$$(STAGE) $(1) cts $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) cts $$(call FLOW_SETTINGS,$(1))
 
 global-route-$(1): $(3)
-	$$(STAGE) $(1) global_route $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) global_route $$(call FLOW_SETTINGS,$(1))
 
 route-$(1): $(3)
-	$$(STAGE) $(1) route $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) route $$(call FLOW_SETTINGS,$(1))
 
 finish-$(1): $(3)
-	$$(STAGE) $(1) finish $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) finish $$(call FLOW_SETTINGS,$(1))
 
 views-$(1): $(3)
-	$$(STAGE) $(1) views $$(FLOW_SETTINGS)
+	$$(STAGE) $(1) views $$(call FLOW_SETTINGS,$(1))
 
 clean-flow-$(1):
 	rm -rf build/$(1)
@@ -76,13 +80,13 @@ $(eval $(call FLOW_LEVEL_TARGETS,npu_tile,abstract-pe_cluster,abstract-pe_cluste
 # Partition views for the top
 .PHONY: abstract-pe_cluster
 abstract-pe_cluster:
-	$(STAGE) pe_cluster abstract $(FLOW_SETTINGS)
+	$(STAGE) pe_cluster abstract $(call FLOW_SETTINGS,pe_cluster)
 
 # Partition through global placement, failing on the placement checks
 .PHONY: ci-flow
 ci-flow:
-	$(STAGE) pe_cluster global_place $(FLOW_SETTINGS)
-	$(STAGE) pe_cluster run flow/checks.tcl $(FLOW_SETTINGS)
+	$(STAGE) pe_cluster global_place $(call FLOW_SETTINGS,pe_cluster)
+	$(STAGE) pe_cluster run flow/checks.tcl $(call FLOW_SETTINGS,pe_cluster)
 
 # =============================================================================
 # Verification and sign-off

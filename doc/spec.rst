@@ -226,11 +226,15 @@ channel. The crossbar, the reduction and the stream engines sit at the
 centre, under the boundary between ``u_cluster1`` and ``u_cluster2``. The
 ``rd_`` and ``wr_`` pins and ``core_clk`` are at the middle of the south edge,
 and the AXI4-Lite pins, ``irq``, ``cfg_clk`` and ``cfg_rst_n`` on the west
-edge. Each pair's shared pin channel is 16 um wide and the centre between the
-two groups is 48 um wide, because the global route of run t6 overflowed with
-10 um channels and a 32 um centre. The farthest bank pin then lies about
-102 um from the centre, inside the read path's 120 um. The tile is
-597.456 x 190.080 um (run t7).
+edge. The global route of run t6 overflowed with 10 um pin channels and a
+32 um centre. Each pair's shared pin channel is now 19.968 um wide, which is
+four half pitches of the M5 and M7 straps, and every bank pin edge stands
+midway between two straps, so that no strap or its via stack runs beside a
+column of bank pins. Rows end 5 um short of every macro in x, so that the
+139 M4 signal pins of a bank escape clear of cell pins. The banks sit 24 nm above
+the core's edge, which puts their M4 pins on tracks. Neighbouring pairs stand
+1.5 um apart, back to back, and the centre between the groups is 61.4 um
+wide, of which 51.4 um has rows. The tile is 597.456 x 190.080 um (run t8).
 
 Power
 ~~~~~

@@ -23,8 +23,13 @@ export BAND_STRIP = 20
 # Floorplan and grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/npu_tile/pdn.tcl
-export BANK_PIN_CHANNEL = 16
-export BAND_CENTRE_WIDTH = 48
+export BANK_PIN_CHANNEL = 20
+
+# Keep cells 5 um from the macros
+# The rows end 5 um short of each bank, so that its column of 139 M4 pins escapes to M5 and M6
+# clear of cell pins. The first tile routes failed there with cells 2 um from the pins.
+export MACRO_ROWS_HALO_X = 5
+export BAND_CENTRE_WIDTH = 58
 export STRAP_PITCH = 10
 
 # Routing layers

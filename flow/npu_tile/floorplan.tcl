@@ -31,24 +31,32 @@ puts "Floorplan: partitions placed, band from $core_y0 to [format %.2f $band_top
 
 # Place the banks in facing pairs
 # Each pair shares one pin channel, and neighbouring pairs stand back to back.
+# The grid's M5 and M7 straps (pdn.tcl) alternate VDD and VSS every half strap pitch, a quarter
+# pitch from the core's west edge. Every bank pin edge stands midway between two straps, and the
+# channel is a whole number of half pitches, so no strap or its via stack runs beside a pin column.
+# place_macro then lifts each bank by up to 24 nm, so that its M4 pins lie on tracks.
 set banks [macros_of fakeram_256x64 8]
 set bank_width [macro_width [lindex $banks 0]]
-set pair_width [expr {2 * $bank_width + $::env(BANK_PIN_CHANNEL)}]
+set strap_half_pitch [expr {round($::env(STRAP_PITCH) / 0.096) * 0.096 / 2.0}]
+set pin_channel [expr {max(1, round($::env(BANK_PIN_CHANNEL) / $strap_half_pitch)) * $strap_half_pitch}]
+set pair_step [expr {ceil((2 * $bank_width + $pin_channel) / $strap_half_pitch - 1e-9) * $strap_half_pitch}]
 set west_edge [expr {$middle - $::env(BAND_CENTRE_WIDTH) / 2.0}]
 set east_edge [expr {$middle + $::env(BAND_CENTRE_WIDTH) / 2.0}]
-set pair_starts [list \
-  [expr {$west_edge - 2 * $pair_width - 2 * $halo}] \
-  [expr {$west_edge - $pair_width}] \
-  $east_edge \
-  [expr {$east_edge + $pair_width + 2 * $halo}]]
+set west_inner [expr {$west_edge - $pin_channel - $bank_width}]
+set east_inner [expr {$east_edge + $bank_width}]
+set pair_pin_edges {}
+foreach {edge offset} [list $west_inner [expr {-$pair_step}] $west_inner 0 $east_inner 0 $east_inner $pair_step] {
+  set pins [expr {$core_x0 + round(($edge - $core_x0) / $strap_half_pitch) * $strap_half_pitch + $offset}]
+  lappend pair_pin_edges $pins
+}
 set pair 0
-foreach start $pair_starts {
+foreach west_pins $pair_pin_edges {
   set west_bank [lindex $banks [expr {2 * $pair}]]
   set east_bank [lindex $banks [expr {2 * $pair + 1}]]
-  set west_x [snap_to_site $start $core_x0]
-  set east_x [snap_to_site [expr {$start + $bank_width + $::env(BANK_PIN_CHANNEL)}] $core_x0]
-  place_macro -macro_name [$west_bank getName] -location [list $west_x $core_y0] -orientation MY -exact
-  place_macro -macro_name [$east_bank getName] -location [list $east_x $core_y0] -orientation R0 -exact
+  set east_pins [expr {$west_pins + $pin_channel}]
+  place_macro -macro_name [$west_bank getName] -location [list [format %.3f [expr {$west_pins - $bank_width}]] $core_y0] \
+    -orientation MY
+  place_macro -macro_name [$east_bank getName] -location [list [format %.3f $east_pins] $core_y0] -orientation R0
   incr pair
 }
 puts "Floorplan: banks placed in four facing pairs"
@@ -90,8 +98,10 @@ for {set level 0} {$level < 16 && [llength $frontier] > 0} {incr level} {
 # Fence them between the bank groups, clear of the bank halos
 # They take the SRAM read in the cycle after the access, so their wires from the bank pins must stay short.
 # The fence is sized for the scan flops at half density and takes no other cell.
-set fence_x0 [expr {$west_edge + $halo}]
-set fence_x1 [expr {$east_edge - $halo}]
+# Its sides lie on the site grid, or legalisation can leave a register one part-site across them.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set fence_x0 [snap_to_site [expr {$west_edge + $halo + $site_width / 2}] $core_x0]
+set fence_x1 [snap_to_site [expr {$east_edge - $halo - $site_width / 2}] $core_x0]
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set scan_flop_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
 set fence_height [snap_to_row [expr {$core_y0 + 2.0 * $scan_flop_area * [llength $read_registers] /

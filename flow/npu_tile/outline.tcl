@@ -5,7 +5,6 @@ source $::env(FLOW_LIB)/macros.tcl
 
 set block [ord::get_db_block]
 set margin $::env(DIE_MARGIN)
-set halo $::env(MACRO_ROWS_HALO_X)
 
 # Measure a partition and a bank
 set partition [lindex [macros_of pe_cluster 4] 0]
@@ -19,7 +18,7 @@ set width [expr {4 * $partition_width + 3 * $::env(PARTITION_CHANNEL) + 2 * $mar
 
 # Add the band for the banks
 # The band holds a bank, its two halos and a strip of rows for the crossbar wiring.
-set band [expr {[macro_height $bank] + 2 * $halo + $::env(BAND_STRIP)}]
+set band [expr {[macro_height $bank] + 2 * $::env(MACRO_ROWS_HALO_Y) + $::env(BAND_STRIP)}]
 set height [expr {$partition_height + $band + 2 * $margin}]
 puts "Outline: band [format %.2f $band] um tall"
 
