@@ -34,7 +34,7 @@ export MIN_ROUTING_LAYER = M2
 
 # Clock tree onward
 # stage.py names the stage in FLOW_STAGE. Placement keeps the single slow corner that it was sized with.
-ifneq ($(filter cts global_route route finish views,$(FLOW_STAGE)),)
+ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)

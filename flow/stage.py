@@ -67,11 +67,19 @@ STAGES = {
         "targets": ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
         "outputs": ["5_route.odb", "5_route.sdc"],
     },
-    "finish": {
+    "eco": {
         "orfs_stage": "final",
         "after": "route",
         "backend": True,
-        "targets": ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc", "do-6_report", "do-gds"],
+        "targets": ["do-6_1_fill", "do-6_1_fill.sdc"],
+        "eco_variable": "ECO_TCL",
+        "outputs": ["6_1_fill.odb", "6_1_fill.sdc"],
+    },
+    "finish": {
+        "orfs_stage": "final",
+        "after": "eco",
+        "backend": True,
+        "targets": ["do-6_final.sdc", "do-6_report", "do-gds"],
         "outputs": ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"],
     },
     "views": {
@@ -89,6 +97,9 @@ STAGES = {
 
 # Settings that change how fast a stage runs, never what it makes
 IGNORED_VARIABLES = {"NUM_CORES", "KEEP_VARS"}
+
+# ECO settings, which only the eco stage reads
+ECO_VARIABLES = {"ECO_TCL", "ECO_EDITS_TCL"}
 
 
 def make_command(level, settings, stage=None):
@@ -159,8 +170,8 @@ def stage_inputs(level, stage, settings):
         name for name, stages in known.items()
         if stages is None or "All stages" in stages or orfs_stage in stages
     }
-    project = project_variables(level) - set(known) - IGNORED_VARIABLES
-    names -= IGNORED_VARIABLES
+    project = project_variables(level) - set(known) - IGNORED_VARIABLES - ECO_VARIABLES
+    names -= IGNORED_VARIABLES | ECO_VARIABLES
     # Count every project setting from the clock tree on, where the corners and hooks are project names
     if STAGES[stage].get("backend"):
         names |= project
@@ -186,6 +197,11 @@ def stage_inputs(level, stage, settings):
         for name in re.findall(r"env\((\w+)\)", text):
             if name in project:
                 inputs[f"variable {name}"] = hashlib.sha256(values.get(name, "").encode()).hexdigest()
+    if "eco_variable" in STAGES[stage]:
+        for name, value in read_values(level, settings, ECO_VARIABLES, stage).items():
+            inputs[f"variable {name}"] = hashlib.sha256(value.encode()).hexdigest()
+            if os.path.isfile(value):
+                files.append(value)
     for path in sorted(set(files + scripts)):
         inputs[f"file {path}"] = file_digest(path)
     for tool, version in tool_versions().items():
@@ -238,6 +254,15 @@ def run_stage(level, stage, settings, force):
         for target in STAGES[stage]["targets"]:
             if subprocess.run(make_command(level, settings, stage) + ["-j1", target]).returncode != 0:
                 sys.exit(f"stage: {level} {stage} failed in {target}")
+
+    # Run the level's ECO on the routed database, where it has one
+    if "eco_variable" in STAGES[stage]:
+        name = STAGES[stage]["eco_variable"]
+        script = read_values(level, settings, {name}, stage).get(name, "")
+        if script:
+            run_script(level, settings, script, "6_1_eco", stage)
+        else:
+            print(f"stage: {level} has no {name}, the routed database goes on unchanged")
     missing = [str(path) for path in outputs if not path.exists()]
     if missing:
         sys.exit(f"stage: {level} {stage} wrote no {', '.join(missing)}")

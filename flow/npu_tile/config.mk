@@ -40,7 +40,7 @@ export PLACE_DENSITY = 0.55
 
 # Partition views from the clock tree on
 # The routed partition's own views replace the placed abstract's timing at both corners.
-ifneq ($(filter cts global_route route finish views,$(FLOW_STAGE)),)
+ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 PARTITION_VIEWS = $(PROJECT_ROOT)/build/pe_cluster/views
 export SLOW_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_slow.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_fast.lib

@@ -1,0 +1,166 @@
+# ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set start_time [clock seconds]
+
+# Check the inputs
+foreach name {NUM_CORES CORNERS RCX_RULES FILL_CELLS DETAILED_ROUTE_END_ITERATION ECO_EDITS_TCL} {
+  if {![env_var_exists_and_non_empty $name]} {
+    utl::error FLW 960 "ECO: $name is not set"
+  }
+}
+set_thread_count $::env(NUM_CORES)
+load_design 6_1_fill.odb 6_1_fill.sdc
+if {![design_is_routed]} {
+  utl::error FLW 962 "ECO: 6_1_fill.odb has unrouted nets"
+}
+set block [ord::get_db_block]
+puts "ECO: $::env(DESIGN_NAME) on $::env(NUM_CORES) threads"
+
+# Time the functional mode
+# The flow's SDC leaves scan_en and test_mode free. Held at 0 here, the repair works on the
+# paths that sign-off times in mode func, whose hold paths also cover mode shift.
+read_sdc [file normalize $::env(FLOW_LIB)/../../constraints/func.sdc]
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+proc extract_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+  }
+}
+
+# Report limits and slack by corner
+proc report_eco {label} {
+  sta::find_timing
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  puts "ECO: $label: $slew_count slew and $cap_count capacitance violations"
+  set slack {}
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    dict set slack $corner [list $setup $hold]
+    puts [format "ECO: %s: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $hold]
+  }
+  report_checks -path_delay max > $::env(REPORTS_DIR)/6_1_eco_$label.rpt
+  report_checks -path_delay min >> $::env(REPORTS_DIR)/6_1_eco_$label.rpt
+  return [dict create slew $slew_count cap $cap_count slack $slack]
+}
+
+extract_wires 6_1_eco_before
+set before [report_eco before]
+
+# Name a cell's master and place
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# List a net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Record cells and connections
+remove_fillers
+set old_places [dict create]
+foreach inst [$block getInsts] {
+  dict set old_places [$inst getName] [cell_place $inst]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  dict set old_pins [$net getName] [net_pins $net]
+}
+
+# Make the level's edits
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ECO_EDITS_TCL)
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $old_places]}] cells added"
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
+      && [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of nets whose pins changed or moved
+set changed_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set changed [expr {![dict exists $old_places [$inst getName]]
+                       || [dict get $old_places [$inst getName]] ne [cell_place $inst]}]
+  }
+  if {$changed} {
+    incr changed_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO: $changed_nets nets to reroute"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set drc_count [detailed_route_num_drvs]
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Compare with the routed database
+extract_wires 6_1_eco_after
+set after [report_eco after]
+set failures {}
+if {$drc_count > 0} {
+  lappend failures "$drc_count routing violations left"
+}
+if {![design_is_routed]} {
+  lappend failures "unrouted nets left"
+}
+dict for {corner slack} [dict get $after slack] {
+  foreach check {setup hold} old [dict get $before slack $corner] new $slack {
+    puts [format "ECO: %s corner %s WNS %.1f -> %.1f ps" $corner $check $old $new]
+  }
+}
+if {[llength $failures] > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_eco-failed.odb
+  utl::error FLW 964 "ECO: [join $failures {; }] (database in 6_1_eco-failed.odb)"
+}
+
+# Write the repaired database in place of the routed one
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: wrote 6_1_fill.odb in [expr {([clock seconds] - $start_time) / 60}] minutes"
