@@ -89,7 +89,9 @@ testbench (``+test=NAME``).
        it; the drop is shared as 0.5% (partition) and 1.9% (tile).
      - ``signoff`` ir at both levels on the peak workload, with the tile fed
        at its bump pads. Partition (run b3): 2.53% VDD and 4.36% VSS at an
-       SRAM's supply pins, against 0.5%, listed as open. Tile: not run yet.
+       SRAM's supply pins, against 0.5%, listed as open. Tile (run t8): 4.71%
+       VDD and 5.69% VSS against 1.9%, worst where each partition's current
+       enters the top grid, listed as open.
    * - DR-10
      - With ``test_mode`` held at 1 in the flow, OpenSTA passes no edge through
        the clock gates, so shift paths got no hold repair.
@@ -98,7 +100,9 @@ testbench (``+test=NAME``).
        sign-off mode sets them by case analysis (mode ``shift`` holds only
        ``scan_en``, see DR-13).
      - ``signoff`` timing in mode ``shift`` at the fast corner at both levels.
-       Partition (run b3): hold +0.004 ns. Tile: not run yet.
+       Partition (run b3): hold +0.004 ns. Tile (run t8): hold -0.010 ns on
+       10 endpoints, the same register port paths as in mode ``func``, listed
+       as open.
    * - DR-11
      - After an odd number of commands a toggle stands at 1. A core reset
        that cleared the core's copy, or a register reset that cleared the

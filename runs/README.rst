@@ -187,3 +187,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - pin channels 16 um, centre 48 um
      - not measured
      - :doc:`npu_tile_backend_1`
+   * - t8
+     - npu_tile
+     - GDS and views, full sign-off (misses listed in ``signoff/pending``)
+     - -0.025 (func SS, sign-off); flat -0.078
+     - -0.062 (sign-off)
+     - -0.010 (FF, sign-off); flat -0.027
+     - 0
+     - 0 router, LVS pass
+     - 32,947 standard cells in the final layout
+     - not measured
+     - :doc:`npu_tile_backend_2`

@@ -8,18 +8,20 @@ the fabric streams and an AXI4-Lite register port, and places the partition
 `pe_cluster` (a 4 x 4 row-stationary PE array with its outlier lanes and
 filter, correction and list SRAMs) four times.
 
-![pe_cluster routed (run b3)](runs/img/pe_cluster_final.png)
+![npu_tile routed, with the four pe_cluster partitions along the north edge (run t8)](runs/img/npu_tile_final.png)
 
-**The design is not signed off.** The partition `pe_cluster` has been taken
-to GDS and hand-off views (run b3), and its full sign-off run ends OPEN: every
-check passes except the static IR drop and 70 slew misses, both listed in
-`signoff/pending`. The top `npu_tile` has its clock tree (runs t4 to t6) but
-no route yet: its global route overflowed among the inner banks (run t6),
-and with wider bank pin channels and centre it converged (run t7), but
-detailed routing then stopped on nets at the pin edge of one bank
-(DRT-0255). The top's GDS, its sign-off run and flat timing are therefore
-open. Each figure names the run that made it (see `runs/`). CI
-(`make -j 3 ci`) passes on a clean checkout in about 25 minutes.
+**The design is not signed off.** Both levels have been taken to GDS and
+hand-off views and through a full sign-off run: the partition `pe_cluster`
+in run b3 and the top `npu_tile` in run t8. Each run ends with misses that
+stand in `signoff/pending` with their figures. At the partition these are
+the static IR drop and 70 slew misses. At the top they are setup (-0.025 ns),
+hold (-0.010 ns at FF), slew, port-register skew, IR drop, and two
+comparisons that fail on names (scan inputs of the partitions rewired by
+stitching, and flops in `u_reduce` named off by one bit). An ECO round for
+the top's timing and slew met its targets before routing, but its
+incremental detailed route did not converge. Each figure names the run that
+made it (see `runs/`). CI (`make -j 3 ci`) passes on a clean checkout in
+about 25 minutes.
 
 The RTL is frozen at commit `7ca2861`. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test, and the
@@ -29,24 +31,27 @@ specification (section RTL freeze) lists each one since.
 |---|---|---|---|---|
 | throughput, reference 3x3 layer | 54.4 MACs/cycle or more | 60.92 (seed 1), 60.43 (seed 2) | bench `workload` | met |
 | setup and hold, pe_cluster, both modes, SS/TT/FF, extracted | no negative slack | setup +0.017 ns (func SS), hold +0.004 ns (FF) | b3, `signoff run` | met |
-| setup and hold, npu_tile | no negative slack | after the tree, before routing: setup -0.033 ns, hold +0.020 ns SS, +0.007 ns FF | t6 | open |
+| setup and hold, npu_tile, both modes, SS/TT/FF, extracted | no negative slack | setup -0.025 ns (func SS), hold -0.010 ns (FF, func and shift) | t8, `signoff run` | missed, pending |
+| flat timing across both levels | no negative slack | setup -0.078 ns (func SS), hold -0.027 ns (FF) | t8, `scripts/flat_timing.py` | missed, pending |
 | placed WNS at SS, pe_cluster | -0.047 ns or better | +0.001 ns | b3 | met |
 | placed WNS at SS, npu_tile | -0.047 ns or better | -0.005 ns (TNS -0.137 ns) | t3 | met |
 | partition utilization (after placement) | 56% | 55.76% (60.2% in the final layout) | b3, `scripts/measure.py` | met |
 | partition outline | 1.2:1 | 1.198:1 (145.6 x 121.5 um) | b3 | met |
-| channels between partitions | 12 um or less | 4.3 um | t6 | met |
-| SLVT share, each level | 32% or less | 0% (LVT and RVT only) | b3, t6 | met |
+| channels between partitions | 12 um or less | 4.32 um | t8, `scripts/measure.py` | met |
+| SLVT share, each level | 32% or less | 0% (LVT and RVT only) | b3, t8 | met |
 | static IR drop at 1.25 x peak, pe_cluster | 0.5% | 2.53% VDD, 4.36% VSS, at an SRAM's supply pins | b3 | missed, pending |
-| static IR drop, npu_tile | 1.9% | not run | | open |
+| static IR drop at 1.25 x peak, npu_tile | 1.9% | 4.71% VDD, 5.69% VSS, where the partitions' current enters | t8 | missed, pending |
 | slew, capacitance, fanout, pe_cluster | Liberty and SDC limits | 70 pins over 320 ps, worst 394 ps | b3 | missed, pending |
 | DRC, LVS, pe_cluster | clean | DRC and LVS pass | b3 | met |
-| DRC, LVS, antennas, npu_tile | clean | not run | | open |
-| scan chains | every chain shifts | 4 of 4 partition chains pass on the final netlist | b3, `scripts/scan_shift.py` | met at the partition |
+| DRC, LVS, npu_tile | clean | LVS passes; DRC see runs/signoff.csv | t8 | see record |
+| slew, port-register skew, npu_tile | Liberty, SDC and sign-off limits | 120 pins over 320 ps (worst 439 ps); port registers 60.0 ps from their mean against 46.85 ps | t8 | missed, pending |
+| scan chains | every chain shifts | 4 of 4 partition chains (b3) and 8 of 8 tile chains (t8) pass on the final netlists | b3, t8, `scripts/scan_shift.py` | met |
 | cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,352 synthesized | b3 | within bound, far above the estimate |
 | cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 29,154 synthesized | t3 | within bound, above the estimate |
 | mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | `signoff --only mutants` | met |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage` | met |
 | power at the peak workload, pe_cluster | | 38.7 mW (typical corner) | b3 | reported |
+| power at the peak workload, npu_tile | | 194 mW (typical corner, each partition at 38.7 mW) | t8 | reported |
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
 views with a 10% derate, so they are estimates. The top's figures rest on the
@@ -55,10 +60,29 @@ route, so they are estimates too.
 
 Open, plainly:
 
-* The top has no route, GDS, sign-off run or flat timing yet (runs t6, t7):
-  detailed routing fails at the pin edge of `u_bank4`.
-* The partition's IR drop and slew misses need a grid change at the SRAMs
-  and a repair on the routed database.
+* The top's setup, hold, slew and port-buffer misses (run t8) need an ECO
+  round on the routed database. `flow/lib/eco.tcl` with
+  `flow/npu_tile/eco_edits.tcl` fixes them before routing, but its
+  incremental detailed route did not converge, so no level sets `ECO_TCL`
+  yet.
+* The top's port registers spread up to 60 ps from their mean at SS, against
+  46.85 ps, and flat timing across both levels is worse than sign-off's
+  view-based timing (setup -0.078 ns at the `wr_data` ports, hold -0.027 ns).
+* The IR drop misses at both levels. The partition's drop gathers at its
+  SRAMs' supply pins and needs a grid change there. The top's worst points
+  are where each partition's current enters the top grid.
+* The partition's slew misses need a repair on its routed database.
+* Two sign-off comparisons fail on names alone and need the next RTL
+  revision: the partitions' scan chains 0 to 3 should be wired in the RTL, so
+  that stitching no longer rewires the partitions' `scan_in` pins, and
+  `tree_carry` and `partial` in `reduce_tree` should be packed arrays, so that
+  synthesis keeps their constant lanes and the flops keep their bit numbers.
+* The registers on the banks' read data stand up to 151.4 um from the
+  farthest bank's pins, against the 120 um that the floorplan check holds,
+  because the centre was widened for routing (run t8).
+* The SRAM clock buffers that `flow/npu_tile/clock.tcl` adds carry a
+  hierarchical name in a different module, so the flow's own SPEF reader
+  finds no parasitics for their nets; sign-off extracts its own.
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
   need partial sums kept across channel groups and double-buffered windows,
   which are not built.
