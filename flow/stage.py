@@ -200,8 +200,7 @@ def stage_inputs(level, stage, settings):
     if "eco_variable" in STAGES[stage]:
         for name, value in read_values(level, settings, ECO_VARIABLES, stage).items():
             inputs[f"variable {name}"] = hashlib.sha256(value.encode()).hexdigest()
-            if os.path.isfile(value):
-                files.append(value)
+            files += [word for word in value.split() if os.path.isfile(word)]
     for path in sorted(set(files + scripts)):
         inputs[f"file {path}"] = file_digest(path)
     for tool, version in tool_versions().items():
@@ -255,13 +254,13 @@ def run_stage(level, stage, settings, force):
             if subprocess.run(make_command(level, settings, stage) + ["-j1", target]).returncode != 0:
                 sys.exit(f"stage: {level} {stage} failed in {target}")
 
-    # Run the level's ECO on the routed database, where it has one
+    # Run the level's ECO scripts on the routed database, each in a session of its own
     if "eco_variable" in STAGES[stage]:
         name = STAGES[stage]["eco_variable"]
-        script = read_values(level, settings, {name}, stage).get(name, "")
-        if script:
-            run_script(level, settings, script, "6_1_eco", stage)
-        else:
+        scripts = read_values(level, settings, {name}, stage).get(name, "").split()
+        for script in scripts:
+            run_script(level, settings, script, Path(script).stem, stage)
+        if not scripts:
             print(f"stage: {level} has no {name}, the routed database goes on unchanged")
     missing = [str(path) for path in outputs if not path.exists()]
     if missing:

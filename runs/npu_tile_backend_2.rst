@@ -160,8 +160,8 @@ four partitions each); ``scripts/measure.py`` found the partition channels at
 4.32 um, no SLVT cell, ``core_clk`` registers at 761.1 ps mean at SS
 (partition pins 375.9 ps), ``cfg_clk`` at 701.4 ps, and drew the IR maps.
 
-ECO round 1 (failed)
---------------------
+ECO rounds 1 and 2 (failed)
+---------------------------
 
 ``flow/lib/eco.tcl`` with ``flow/npu_tile/eco_edits.tcl`` ran on the routed
 database in a scratch copy: functional case analysis, extraction, then port
@@ -172,4 +172,19 @@ parasitics (setup -25.5 to +5.2 ps, slew violations 120 to 0, 959 hold
 buffers, most on scan inputs), and 2,210 nets lost their wires. The
 incremental detailed route then reported 556,903 violations at 30% of its
 first pass and stopped advancing, and the round was stopped after 15
-minutes. The cause is not yet found. No level sets ``ECO_TCL`` until it is.
+minutes.
+
+Round 2 moved the extraction into a session of its own
+(``flow/lib/eco_extract.tcl``), gave the router the flow's via-in-pin
+settings, and ran as the flow's ``eco`` stage on the tile. Its first pass now
+ended at 5,299 violations and its second at 486, as a fresh route does, so
+extracting in the routing session had caused round 1's failure. The third
+pass then stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_reduce/column_two\[3\]\[1\]$_SDFF_PN0_/SI does not have access point
+
+That pin's net was not among the 2,210 rerouted ones. The next round
+destroys the wires of such nets too and routes again. Until an ECO round
+routes clean, no level sets ``ECO_TCL``, and run t8's database stands.

@@ -51,7 +51,9 @@ proc report_eco {label} {
   return [dict create slew $slew_count cap $cap_count slack $slack]
 }
 
-extract_wires 6_1_eco_before
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_1_eco_before.spef
+}
 set before [report_eco before]
 
 # Name a cell's master and place
@@ -132,8 +134,12 @@ puts "ECO: $changed_nets nets to reroute"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 {*}$route_args
 set drc_count [detailed_route_num_drvs]
 
 # Fill the rows again

@@ -19,7 +19,7 @@ hold (-0.010 ns at FF), slew, port-register skew, IR drop, and two
 comparisons that fail on names (scan inputs of the partitions rewired by
 stitching, and flops in `u_reduce` named off by one bit). An ECO round for
 the top's timing and slew met its targets before routing, but its
-incremental detailed route did not converge. Each figure names the run that
+incremental detailed route did not finish. Each figure names the run that
 made it (see `runs/`). CI (`make -j 3 ci`) passes on a clean checkout in
 about 25 minutes.
 
@@ -61,10 +61,10 @@ route, so they are estimates too.
 Open, plainly:
 
 * The top's setup, hold, slew and port-buffer misses (run t8) need an ECO
-  round on the routed database. `flow/lib/eco.tcl` with
-  `flow/npu_tile/eco_edits.tcl` fixes them before routing, but its
-  incremental detailed route did not converge, so no level sets `ECO_TCL`
-  yet.
+  round on the routed database. `flow/lib/eco_extract.tcl` and
+  `flow/lib/eco.tcl` with `flow/npu_tile/eco_edits.tcl` fix them before
+  routing, but the incremental detailed route stopped on a pin without
+  access point (DRT-1231) in its third pass, so no level sets `ECO_TCL` yet.
 * The top's port registers spread up to 60 ps from their mean at SS, against
   46.85 ps, and flat timing across both levels is worse than sign-off's
   view-based timing (setup -0.078 ns at the `wr_data` ports, hold -0.027 ns).
