@@ -85,12 +85,21 @@ group_path -name internal -from [all_registers]
 lappend worst {*}[describe_paths [find_timing_paths -path_delay max -path_group internal \
   -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]]
 
+# Time the functional mode
+# The flow's SDC leaves scan_en free, so its enable trees are timed at the core clock.
+# Sign-off's mode func holds scan_en and test_mode at 0.
+read_sdc [file normalize $::env(FLOW_LIB)/../../constraints/func.sdc]
+set func_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set func_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+
 # Print and keep the summary
 set summary [dict create \
   design $::env(DESIGN_NAME) stage $stage \
   wns_ns [format %.3f [expr {min($wns, 0) / 1000.0}]] \
   worst_slack_ns [format %.3f [expr {$wns / 1000.0}]] \
   tns_ns [format %.3f [expr {$tns / 1000.0}]] \
+  func_wns_ns [format %.3f [expr {min($func_wns, 0) / 1000.0}]] \
+  func_tns_ns [format %.3f [expr {$func_tns / 1000.0}]] \
   synthesized_cells $synthesized_cells placed_cells $logic_cells macros $macro_count \
   utilization_pct [format %.2f $utilization] slvt_pct [format %.1f $slvt_share] \
   core_area_um2 [format %.1f $core_area]]

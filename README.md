@@ -34,7 +34,7 @@ specification (section RTL freeze) lists each one since.
 | setup and hold, npu_tile, both modes, SS/TT/FF, extracted | no negative slack | setup -0.025 ns (func SS), hold -0.010 ns (FF, func and shift) | t8, `signoff run` | missed, pending |
 | flat timing across both levels | no negative slack | setup -0.078 ns (func SS), hold -0.027 ns (FF) | t8, `scripts/flat_timing.py` | missed, pending |
 | placed WNS at SS, pe_cluster | -0.047 ns or better | +0.001 ns | b3 | met |
-| placed WNS at SS, npu_tile | -0.047 ns or better | -0.005 ns (TNS -0.137 ns) | t3 | met |
+| placed WNS at SS, npu_tile | -0.047 ns or better | -0.015 ns (TNS -0.029 ns) with `scan_en` and `test_mode` at 0; -0.217 ns with the flow's SDC, which times `scan_en` at the core clock | t8, `make report-npu_tile` | met in mode func |
 | partition utilization (after placement) | 56% | 55.76% (60.2% in the final layout) | b3, `scripts/measure.py` | met |
 | partition outline | 1.2:1 | 1.198:1 (145.6 x 121.5 um) | b3 | met |
 | channels between partitions | 12 um or less | 4.32 um | t8, `scripts/measure.py` | met |
@@ -47,7 +47,7 @@ specification (section RTL freeze) lists each one since.
 | slew, port-register skew, npu_tile | Liberty, SDC and sign-off limits | 120 pins over 320 ps (worst 439 ps); port registers 60.0 ps from their mean against 46.85 ps | t8 | missed, pending |
 | scan chains | every chain shifts | 4 of 4 partition chains (b3) and 8 of 8 tile chains (t8) pass on the final netlists | b3, t8, `scripts/scan_shift.py` | met |
 | cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,352 synthesized | b3 | within bound, far above the estimate |
-| cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 29,154 synthesized | t3 | within bound, above the estimate |
+| cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 29,863 synthesized | t8 | within bound, above the estimate |
 | mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | `signoff --only mutants` | met |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage` | met |
 | power at the peak workload, pe_cluster | | 38.7 mW (typical corner) | b3 | reported |
