@@ -40,7 +40,8 @@ Changes in run t8
 * The fence of the banks' read registers lies on the site grid. Off the grid,
   legalisation left nine of its registers 30 nm across its side (DPL-0008).
 
-Two first attempts failed in placement and were dropped. A 3 um placement
+Run t8 changed all three at once, so which of them alone would have been
+enough is not known. Two first attempts failed in placement and were dropped. A 3 um placement
 blockage beside each pin column made global placement diverge (GPL-0305),
 since the placer counted every blockage into the fence region's fixed area
 (1,067 um2 in a 475 um2 region). Made after global placement, the blockages
