@@ -92,15 +92,19 @@ The read path's timing is judged by sign-off.
 Sign-off of run t8
 ------------------
 
-The full ``signoff run`` of the routed tile (with ``--record``) gave these
-results; the partitions enter through their run b3 views.
+The full ``signoff run`` of the routed tile gave these results; the
+partitions enter through their run b3 views. The first run ended SIGNOFF
+FAIL, because its misses were not yet listed in ``signoff/pending``. With
+them listed, a second full run of the same database ended SIGNOFF OPEN (22
+passed; open: equiv, rtl, ir, slack, clocks, electrical, and levels for the
+partition's own OPEN). Both runs wrote their figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, size, placement, structure, design, grid, crossings, bench, macros, parasitics, corners, coverage, gatesim, power, exceptions, constrained, sdc, routing, lvs
+   * - lock, size, placement, structure, design, grid, crossings, bench, macros, parasitics, corners, coverage, gatesim, power, exceptions, constrained, sdc, routing, lvs, drc (240 of 1,200 windows), mutants, goals
      - pass
    * - slack
      - func SS setup -0.025 ns (5 of 9,588 endpoints), output setup -0.008 ns

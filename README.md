@@ -12,8 +12,8 @@ filter, correction and list SRAMs) four times.
 
 **The design is not signed off.** Both levels have been taken to GDS and
 hand-off views and through a full sign-off run: the partition `pe_cluster`
-in run b3 and the top `npu_tile` in run t8. Each run ends with misses that
-stand in `signoff/pending` with their figures. At the partition these are
+in run b3 and the top `npu_tile` in run t8. Both runs end SIGNOFF OPEN, with
+their misses in `signoff/pending` with their figures. At the partition these are
 the static IR drop and 70 slew misses. At the top they are setup (-0.025 ns),
 hold (-0.010 ns at FF), slew, port-register skew, IR drop, and two
 comparisons that fail on names (scan inputs of the partitions rewired by
@@ -43,7 +43,7 @@ specification (section RTL freeze) lists each one since.
 | static IR drop at 1.25 x peak, npu_tile | 1.9% | 4.71% VDD, 5.69% VSS, where the partitions' current enters | t8 | missed, pending |
 | slew, capacitance, fanout, pe_cluster | Liberty and SDC limits | 70 pins over 320 ps, worst 394 ps | b3 | missed, pending |
 | DRC, LVS, pe_cluster | clean | DRC and LVS pass | b3 | met |
-| DRC, LVS, npu_tile | clean | LVS passes; DRC see runs/signoff.csv | t8 | see record |
+| DRC, LVS, npu_tile | clean | DRC passes (on the 240 of 1,200 windows that sign-off draws) and LVS passes | t8 | met |
 | slew, port-register skew, npu_tile | Liberty, SDC and sign-off limits | 120 pins over 320 ps (worst 439 ps); port registers 60.0 ps from their mean against 46.85 ps | t8 | missed, pending |
 | scan chains | every chain shifts | 4 of 4 partition chains (b3) and 8 of 8 tile chains (t8) pass on the final netlists | b3, t8, `scripts/scan_shift.py` | met |
 | cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,352 synthesized | b3 | within bound, far above the estimate |
