@@ -77,6 +77,12 @@ Open, plainly:
   that stitching no longer rewires the partitions' `scan_in` pins, and
   `tree_carry` and `partial` in `reduce_tree` should be packed arrays, so that
   synthesis keeps their constant lanes and the flops keep their bit numbers.
+* A register reset during a load into a partition's filter SRAM or lane
+  list clears the load's busy state in `axil_regs` while the partition
+  still serves the write, so a `LAYER_START` after it is accepted and the
+  layer's filter read can be lost. This was found by reading the RTL and is
+  not covered by the `cfg_reset` bench run, whose load goes to the global
+  buffer. Software must wait for `LOAD_BUSY` = 0 after a register reset.
 * The registers on the banks' read data stand up to 151.4 um from the
   farthest bank's pins, against the 120 um that the floorplan check holds,
   because the centre was widened for routing (run t8).
