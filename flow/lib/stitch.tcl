@@ -44,6 +44,28 @@ proc trace_to_port {net} {
   return [list "" $inversions]
 }
 
+# Follow a net back through buffers to its input port or the pin that drives it
+# The result is the port's name, INSTANCE/PIN, or empty for a net without a driver.
+proc link_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
 # Follow a net forward through buffers and inverters to the pins that it feeds
 proc net_sinks {net} {
   set sinks {}
@@ -258,21 +280,21 @@ foreach gate $gates {
 }
 puts "Stitch: $rewired clock gate test enables moved to test_mode"
 
-# Tie the blocks' scan enable and test mode pins
-set rewired 0
+# Check the blocks' scan enable and test mode pins
+# The RTL ties them to the ports of the same names. They are checked and never moved, because a
+# moved pin makes the netlist differ from the synthesized one.
 foreach part $blocks {
-  foreach {pin port net} [list scan_en scan_en $enable_net test_mode test_mode $test_net] {
+  foreach pin {scan_en test_mode} {
     set iterm [$part findITerm $pin]
     if {$iterm eq "NULL"} {
       utl::error FLW 927 "[$part getName] has no pin $pin"
     }
-    if {[trace_to_port [$iterm getNet]] ne [list $port 0]} {
-      connect_to $iterm $net
-      incr rewired
+    if {[trace_to_port [$iterm getNet]] ne [list $pin 0]} {
+      utl::error FLW 935 "[$part getName]/$pin is not driven from the port $pin"
     }
   }
 }
-puts "Stitch: $rewired block scan pins moved to scan_en or test_mode"
+puts "Stitch: scan_en and test_mode reach their pins on [llength $blocks] hardened blocks"
 
 # Sort flops by the clock port behind their clock pin
 set clock_of_net [dict create]
@@ -469,27 +491,38 @@ if {$created > 0} {
   puts "Stitch: $created unused QN pins given a net"
 }
 
-# Pass the block chains through the blocks in name order
+# Check the block chains
+# The RTL passes each block chain k from scan_in[k] through the blocks in name order to scan_out[k]. Each
+# link is checked and never rewired, because a rewired block pin makes the netlist differ from the synthesized one.
 for {set chain 0} {$chain < $block_chains} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set expected "scan_in\[$chain\]"
   set names {}
   foreach part $blocks {
-    connect_to [$part findITerm "scan_in\[$chain\]"] $previous
-    set output [$part findITerm "scan_out\[$chain\]"]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-      detach $output
-      set net [odb::dbNet_create $block "[$part getName]_scan_out$chain"]
-      if {$net eq "NULL"} {
-        utl::error FLW 934 "Cannot create the net [$part getName]_scan_out$chain"
-      }
-      $output connect $net
+    set source [link_source [[$part findITerm "scan_in\[$chain\]"] getNet]]
+    if {$source ne $expected} {
+      utl::error FLW 936 "[$part getName]/scan_in\[$chain\] is driven from '$source', not from '$expected'"
     }
-    set previous [$output getNet]
+    set expected "[$part getName]/scan_out\[$chain\]"
     lappend order_lines "$chain [llength $names] [$part getName] [[$part getMaster] getName] $chain"
     lappend names "[$part getName]:[[$part getMaster] getName]:$chain"
   }
+  set source [link_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$source ne $expected} {
+    utl::error FLW 936 "scan_out\[$chain\] is driven from '$source', not from '$expected'"
+  }
+
+  # Give the last block's output a net of its own for the port buffer
   set last [lindex $blocks end]
+  set output [$last findITerm "scan_out\[$chain\]"]
+  set previous [$output getNet]
+  if {[llength [$previous getBTerms]] > 0} {
+    $output disconnect
+    set previous [odb::dbNet_create $block "[$last getName]_scan_out$chain"]
+    if {$previous eq "NULL"} {
+      utl::error FLW 934 "Cannot create the net [$last getName]_scan_out$chain"
+    }
+    $output connect $previous
+  }
   set buffer [drive_scan_out $block $chain $previous [centre [$output getBBox]] $buffer_master]
   lappend summary "chain $chain clock $block_clock flops 0 blocks [join $names ,] polarity - wire_um - first [[lindex $blocks 0] getName] last [$last getName]"
   puts "Stitch: chain $chain on $block_clock passes [join [lmap part $blocks {$part getName}] {, }] to scan_out\[$chain\] through $buffer"

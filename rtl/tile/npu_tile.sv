@@ -43,7 +43,8 @@ module npu_tile (
   output logic         irq,
 
   // Scan
-  // The chains are not stitched yet, so scan_en and scan_in are unread.
+  // Chains 0 to 3 pass the four partitions here. Chains 4 to 7 are stitched through the tile's own flops
+  // after placement, so scan_in[7:4] is unread in the RTL.
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [7:0]   scan_in,
@@ -72,7 +73,9 @@ module npu_tile (
   assign core_in_reset = !core_reset_n;
   assign cfg_in_reset = !cfg_reset_n;
 
-  assign scan_out = 8'd0;
+  // Tie off the own chains
+  // Stitching after placement replaces these ties with the chains of the tile's own flops.
+  assign scan_out[7:4] = 4'd0;
 
   logic        layer_cmd_toggle;
   logic        layer_clear_toggle;
@@ -465,16 +468,21 @@ module npu_tile (
     .rdata     (bank_rdata[511:448])
   );
 
+  logic [3:0] cluster0_scan_out;
+  logic [3:0] cluster1_scan_out;
+  logic [3:0] cluster2_scan_out;
+
   // Connect the four partitions
-  // Scan inputs are tied off until the chains are stitched, and busy and backlog have no reader in the tile.
+  // Each of chains 0 to 3 runs from scan_in through the partitions in name order to scan_out.
+  // Busy and backlog have no reader in the tile.
   /* verilator lint_off PINCONNECTEMPTY */
   pe_cluster u_cluster0 (
     .core_clk      (core_clk),
     .rst_n         (cluster_rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      (),
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (cluster0_scan_out),
     .xb_valid      (xb_valid[0]),
     .xb_kind       (xb_kind[1:0]),
     .xb_tag        (xb_tag[7:0]),
@@ -503,10 +511,10 @@ module npu_tile (
   pe_cluster u_cluster1 (
     .core_clk      (core_clk),
     .rst_n         (cluster_rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      (),
+    .scan_in       (cluster0_scan_out),
+    .scan_out      (cluster1_scan_out),
     .xb_valid      (xb_valid[1]),
     .xb_kind       (xb_kind[3:2]),
     .xb_tag        (xb_tag[15:8]),
@@ -535,10 +543,10 @@ module npu_tile (
   pe_cluster u_cluster2 (
     .core_clk      (core_clk),
     .rst_n         (cluster_rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      (),
+    .scan_in       (cluster1_scan_out),
+    .scan_out      (cluster2_scan_out),
     .xb_valid      (xb_valid[2]),
     .xb_kind       (xb_kind[5:4]),
     .xb_tag        (xb_tag[23:16]),
@@ -567,10 +575,10 @@ module npu_tile (
   pe_cluster u_cluster3 (
     .core_clk      (core_clk),
     .rst_n         (cluster_rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      (),
+    .scan_in       (cluster2_scan_out),
+    .scan_out      (scan_out[3:0]),
     .xb_valid      (xb_valid[3]),
     .xb_kind       (xb_kind[7:6]),
     .xb_tag        (xb_tag[31:24]),

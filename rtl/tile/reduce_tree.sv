@@ -115,7 +115,9 @@ module reduce_tree (
   logic               tree_valid;
   logic               tree_och;
   logic        [31:0] tree_sum [4];
-  logic        [31:0] tree_carry [4];
+  // Keep tree_carry and partial packed, so that every flop keeps its RTL bit name.
+  // As unpacked arrays they became memories in synthesis, which dropped their constant low bits and renumbered the rest.
+  logic   [3:0][31:0] tree_carry;
 
   // Add the four partitions per column
   // The tree takes two cycles because a 32-bit carry chain alone fills most of a cycle at the slow corner.
@@ -197,7 +199,7 @@ module reduce_tree (
   logic [47:0] third [4][3];
   logic        partial_valid;
   logic        partial_och;
-  logic [47:0] partial [4][3];
+  logic [3:0][2:0][47:0] partial;
 
   // Reduce nine terms to three
   // The last 3:2 level is left to the next stage to even out the depth of the two multiply stages.
@@ -225,9 +227,7 @@ module reduce_tree (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      for (int t = 0; t < 3; t++) begin
-        partial[j][t] <= third[j][t];
-      end
+      partial[j] <= {third[j][2], third[j][1], third[j][0]};
     end
   end
 
@@ -238,9 +238,12 @@ module reduce_tree (
   logic signed [47:0] product [4];
 
   // Reduce the last three terms and resolve the carries
+  // A column's terms are copied out whole, because Icarus cannot index further into a packed array after a variable index.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      {product_carry[j], product_sum[j]} = compress(partial[j][0], partial[j][1], partial[j][2]);
+      logic [2:0][47:0] terms;
+      terms = partial[j];
+      {product_carry[j], product_sum[j]} = compress(terms[0], terms[1], terms[2]);
     end
   end
 
