@@ -22,8 +22,8 @@ help:
 # FLOW_ARGS, for example FLOW_ARGS="--set PLACE_DENSITY=0.65".
 
 # Each level runs at a fixed thread count, since detailed routing and repair give
-# thread-dependent results: the partition at 6 (run b3), the tile at 12 (run t8).
-THREADS_pe_cluster = 6
+# thread-dependent results: both at 12 (partition run b4, tile run t8).
+THREADS_pe_cluster = 12
 THREADS_npu_tile = 12
 FLOW_SETTINGS = --set NUM_CORES=$(THREADS_$(1)) \
                 --set 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \

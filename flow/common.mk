@@ -50,7 +50,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
+export PRE_CTS_TCL = $(FLOW_LIB)/cts_hold_srams.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -25,9 +25,31 @@ export PLACED_AREA_RATIO = 1.035
 export FOOTPRINT_TCL = $(FLOW_DIR)/pe_cluster/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pe_cluster/pdn.tcl
 export STRAP_PITCH = 10
+export M6_STRAP_PITCH = 2.56
+export SRAM_STRAP_PITCH = 1.92
+export SRAM_STRAP_WIDTH = 0.216
 
 # Routing layers
 export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Repair margins
+# Run b3 left 70 pins over the 320 ps slew limit at SS after routing (PE operand inputs of
+# row 0, worst 394 ps), so repair before and after the tree aims 20% below the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
+# Global routing
+# In run b3, M2 held 41.6% of the routed resources and M5 and M6 under 3%, and detailed
+# routing spent 2 h 18 min mostly on M2. Larger M2 and M3 adjustments move wire up.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2
+
+# Hold margin from the tree on
+# Run b3 ended at +3.8 ps of fast-corner hold after routing with a margin of 10, and flat
+# timing takes 4 to 6 ps more from a partition's paths, so the margin is 20.
+ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
+export HOLD_SLACK_MARGIN = 20
+endif
