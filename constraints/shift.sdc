@@ -1,8 +1,9 @@
 # Shift mode
 
-# Hold scan shift on
-# Shift mode holds scan_en high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan enable free
+# The tester switches scan_en between shift and capture at the shift rate, so its tree is
+# timed here from its port budget at the 100 MHz shift clock, for setup at SS and hold at FF.
+# Functional mode holds it at 0.
 
 # Leave test mode free
 # In silicon test_mode is high during shift and forces every clock gate open. Held at 1 by

@@ -22,7 +22,7 @@ the units of the ASAP7 standard-cell Liberty.
      - ``scan_en`` and ``test_mode`` held at 0
      - mode ``func`` at both levels
    * - ``constraints/shift.sdc``
-     - ``scan_en`` held at 1, ``test_mode`` free
+     - ``scan_en`` and ``test_mode`` free
      - mode ``shift`` at both levels
    * - ``constraints/pe_cluster_shift.sdc``, ``constraints/npu_tile_shift.sdc``
      - clocks at 100 MHz and tester budgets on every port
@@ -227,9 +227,11 @@ Modes
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free. With
 ``test_mode`` held at 1, OpenSTA passes no rising clock edge through an ICG,
 so every register behind a clock gate would have no clock. Mode ``func``
-holds both ports at 0. Mode ``shift`` holds only ``scan_en`` at 1 and leaves
-``test_mode`` free, so that each gate passes its clock and every scan flop
-keeps a clocked, timed scan input. A hold miss between two scan flops in
+holds both ports at 0. Mode ``shift`` holds neither, so that each gate passes
+its clock, every scan flop keeps a clocked, timed scan input, and the
+``scan_en`` tree is timed from its 3.0 ns port budget at the 100 MHz shift
+clock, for setup at SS and hold at FF. The tester switches ``scan_en``
+between shift and capture at the shift rate. A hold miss between two scan flops in
 different PEs therefore shows in mode ``shift`` at the fast corner, which no
 slower shift clock could cure in silicon. The gates' own enable checks are
 timed in that mode as well, which is pessimistic, because ``test_mode`` is
@@ -249,7 +251,7 @@ static during shift.
      - 937 ps and 1874 ps
      - as in the tables above
    * - ``shift``
-     - 1
+     - free
      - free
      - both 10 ns, rising together
      - 3.0 ns on every port except the tile's resets
@@ -266,10 +268,13 @@ Exceptions
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``func.sdc``
      - functional mode shifts nothing, and each clock gate follows its enable
-   * - ``set_case_analysis 1`` on ``scan_en``
-     - ``shift.sdc``
-     - shift mode takes every scan input, and ``test_mode`` stays free so
-       that the clock gates pass their clocks to the timer
+   * - ``set_multicycle_path -setup 7`` and ``-hold 6`` from ``scan_en``
+     - the tile flow's floorplan script, never a sign-off mode
+     - mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` times it at the
+       100 MHz shift clock, so the flow gives its tree seven core clock periods
+       for setup (6,559 ps, inside the 7,000 ps that the shift budget leaves)
+       and keeps the hold check on the launching edge. Sign-off's mode ``shift`` is the
+       check of this exception.
    * - ``set_max_delay -ignore_clock_latency 937`` from ``core_rst_n`` and
        ``cfg_rst_n``
      - ``npu_tile.sdc``

@@ -97,8 +97,8 @@ testbench (``+test=NAME``).
        the clock gates, so shift paths got no hold repair.
      - moderate
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and each
-       sign-off mode sets them by case analysis (mode ``shift`` holds only
-       ``scan_en``, see DR-13).
+       sign-off mode ``func`` holds them at 0 by case analysis. Mode
+       ``shift`` leaves both free (see DR-13).
      - ``signoff`` timing in mode ``shift`` at the fast corner at both levels.
        Partition (run b3): hold +0.004 ns. Tile (run t8): hold -0.010 ns on
        10 endpoints, the same register port paths as in mode ``func``, listed
@@ -139,9 +139,9 @@ testbench (``+test=NAME``).
        ``func`` ``scan_en`` is 0, so a hold miss between two scan flops in
        different PEs was reported by neither mode.
      - serious
-     - Mode ``shift`` holds only ``scan_en`` at 1 and leaves ``test_mode``
-       free, so every gate passes its clock and every scan flop has a timed
-       scan input.
+     - Mode ``shift`` leaves ``test_mode`` free, so every gate passes its
+       clock and every scan flop has a timed scan input. It leaves
+       ``scan_en`` free too, so that its tree is timed at the shift clock.
      - sign-off mode ``shift`` at the fast corner at both levels (hold of
        the chain hops); the scan shift simulation
    * - DR-14

@@ -14,10 +14,12 @@ ASAP7 as two levels:
   reduction across partitions, the stream engines, the register block and the
   layer sequencer.
 
-The pins, registers and formats are given in the interface document, and the
-ports and timing between the units in the units document. The testbench and
-its runs are described in the verification document, and the constraints in
-the constraints document.
+The pins, registers and formats are given in *Solsona-NPU interface*, and
+the ports and timing between the units in *Units and their internal
+interfaces*. The testbench and its runs are described in *Verification*, the
+constraints in *Solsona-NPU timing constraints*, and the outline, supply,
+views and limits that you need to place the tile in *Solsona-NPU integration
+notes*.
 
 Dataflow
 --------
@@ -55,14 +57,71 @@ shift at the end of ``x`` moves every window by one column.
 Supported layers
 ~~~~~~~~~~~~~~~~
 
-A layer has exactly 16 input channels, four for each partition, and 2 to 16
-output channels. Each PE row holds one local channel with its three kernel
-rows, and each column adds its four partial sums into one column sum at the
-end of every step, which the reduction requantizes to INT8 at once. The
-array therefore has no place for the full-width sums of a second group of
-input channels. A 3x3 layer with 32 input channels would have to reload the
-windows within each step (18 bus cycles for every 18 MAC cycles, with no
-spare window to load into) and would run at about 32 MACs a cycle.
+The tile runs exactly this set of layers, and the reference model accepts
+no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - supported values
+   * - kernel, stride, padding
+     - 3x3, stride 1, one pixel of zeros on each side
+   * - input channels
+     - exactly 16, four for each partition
+   * - output channels ``K``
+     - even, 2 to 16
+   * - ifmap height ``H``
+     - a multiple of 4, 4 to 1,020 (``ROW_GROUPS`` 1 to 255)
+   * - ifmap width ``W``
+     - 1 to 255
+   * - activations and weights
+     - signed INT8, with INT16 outliers in the lane lists
+   * - outliers
+     - at most 64 for each lane, so at most 128 for each partition when split
+       evenly
+   * - global buffer
+     - ``8*W*H/4`` ifmap words and ``(K/2)*W*H/4`` ofmap words, in ranges
+       that do not overlap, within 2,048 words
+
+The register fields also take ``WIDTH`` = 0 and ``ROW_GROUPS`` = 0, which no
+supported layer uses. What the RTL does with them is given in *Solsona-NPU
+interface*, section Register map.
+
+Other layers are run by filling in zeros, which the array computes like any
+other value:
+
+* A layer with ``C`` < 16 input channels is run as a 16-channel layer whose
+  missing channels have zero weights in the filter images and no lane-list
+  entries (their activations may hold any value). It takes the cycles of a
+  16-channel layer of the same shape, so it does ``C``/16 of that layer's
+  useful MACs a cycle. For the reference shape, the workload run of seed 1
+  in the sign-off run of t8 read 9,678 cycles from ``LAYER_CYCLES`` and
+  measured 60.92 MACs a cycle from the start command to the done interrupt.
+  That is about 11.4 useful MACs a cycle at ``C`` = 3 and 30.5 at ``C`` = 8.
+* A layer with an odd number of output channels is run with one more channel
+  whose weights are all 0. That channel's outputs read 0.
+* A height that is not a multiple of 4 is run with the ifmap filled with
+  rows of zeros up to the next multiple of 4. The extra output rows are left
+  unused. The zero rows also give the correct padding below the last real
+  row.
+
+Neither the testbench nor the model runs these three cases directly, since
+they differ from a supported layer only in the data.
+
+The step of one output position takes ``9*K`` MAC cycles, and the next
+column's 24 ifmap reads and their settling take about 28 cycles, which run in
+parallel. A layer with ``K`` = 2 is therefore bound by the ifmap reads, at
+about two thirds of the array's rate, and from ``K`` = 4 on the MAC cycles
+bound it. This follows from the sequencer and has not been measured.
+
+Each PE row holds one local channel with its three kernel rows, and each
+column adds its four partial sums into one column sum at the end of every
+step, which the reduction requantizes to INT8 at once. The array therefore
+has no place for the full-width sums of a second group of input channels. A
+3x3 layer with 32 input channels would have to reload the windows within
+each step (18 bus cycles for every 18 MAC cycles, with no spare window to load
+into) and would run at about 32 MACs a cycle.
 
 Deeper layers need two changes that are not built: the PEs keep their
 partial sums across input-channel groups and add down the column only after
@@ -156,6 +215,53 @@ tree.
 
 An assertion in ``reduce_tree`` checks this bound in every testbench run.
 
+Shared resources
+----------------
+
+Every SRAM in the tile has a single port, and each of the following resources
+serves one request a cycle. Where requests meet, the outcome is fixed by the
+RTL as given here. The resources that the pins can reach are also given in
+*Solsona-NPU interface*, sections Bank contention and Requests that meet on a
+register. The command rules keep a layer apart from a load into a partition,
+except after a register reset during such a load, which the interface lists
+under Resets as a known limitation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - global-buffer bank
+     - reduction write, ifmap read, stream load write, drain read
+     - served in that order, and a stream access takes a bank pair and waits
+       until both banks are free of higher requests
+   * - crossbar output register of a partition
+     - an ifmap word and a filter or lane-list word for the same partition
+       pair
+     - the ifmap word first while the load word waits (they meet only after
+       a register reset during a partition load)
+   * - filter SRAM
+     - a load write and the layer's read of the next pair's filter rows
+     - the write is served and the read is lost (they meet only after a
+       register reset during a partition load)
+   * - lane list SRAM
+     - a list write and the lane's read of its next entry
+     - the write takes the port, and the read waits one cycle
+   * - correction SRAM
+     - the eight writes of a pair's corrections and the fold's reads of a
+       step
+     - a pair's first write waits while the fold reads, and once it is made,
+       the pair's eight writes go first
+   * - MAC cycles of the four partitions
+     - any partition's ``sts_hold``
+     - the sequencer issues no MAC cycle while any partition's hold, as
+       registered in the top, is high, and the column and ifmap commands
+       carry on
+   * - a command of each kind (layer, load, drain)
+     - a second command while one is busy or pending
+     - refused with SLVERR at the register port
+
 Throughput
 ----------
 
@@ -182,17 +288,26 @@ Each reset pin passes a two-flop synchronizer in its own domain, and every
 other register has a synchronous reset, because ASAP7's scan flops have no
 asynchronous clear. Every clock gate's enable includes its domain's reset, so
 that gated registers see clock edges during reset. What each reset does alone
-is given in the interface document.
+is given in *Solsona-NPU interface*, section Resets.
 
 Test
 ~~~~
 
-Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode ``shift``
-holds both at 1 with both clocks at 100 MHz. Scan is full scan with SDFH
-flops, whose only output is inverted, so each chain inverts at every stage.
-``pe_cluster`` has four chains. On ``npu_tile``, chain ``k`` (0 to 3) passes
-chain ``k`` of ``u_cluster0`` to ``u_cluster3`` in turn, chains 4 to 6 hold
-the top's ``core_clk`` registers and chain 7 its ``cfg_clk`` registers.
+In functional operation ``scan_en`` and ``test_mode`` are 0. During shift
+both are 1 and both clocks run at 100 MHz. Mode ``func`` of the timing
+constraints holds both ports at 0. Mode ``shift`` leaves both free.
+``test_mode`` stays free because the timer passes no clock edge through a
+clock gate whose test enable is held at 1 (design review DR-13). ``scan_en``
+stays free because the tester switches it between shift and capture at the
+shift rate, so its paths are timed at the 100 MHz shift clock. Scan is
+full scan with SDFH flops, whose only output is inverted, so each chain
+inverts at every stage. ``pe_cluster`` has four chains of 2,697 flops (run
+b3). On ``npu_tile``, chain ``k`` (0 to 3) passes chain ``k`` of
+``u_cluster0`` to ``u_cluster3`` in turn, which the RTL wires, chains 4 to 6
+hold the top's ``core_clk`` registers and chain 7 its ``cfg_clk`` registers.
+The flow stitches every chain inside a level after global placement, and at
+the top it checks the links through the partitions and leaves them as the
+RTL wires them.
 Every PE, lane and global-buffer bank has its own clock gate, and
 ``test_mode`` forces every gate open.
 
@@ -202,9 +317,9 @@ Floorplans
 Partition
 ~~~~~~~~~
 
-The partition is 145.6 x 121.5 um (run p4), an outline of 1.2:1 at 56%
+The partition is 145.584 x 121.5 um, an outline of 1.198:1 at 55.76%
 utilization (standard cells, taps and macros over the core, after placement
-with scan flops and before the clock tree). Every signal pin is on the south edge on
+with scan flops and before the clock tree, run b3). Every signal pin is on the south edge on
 M5, with ``core_clk`` at its middle and the ``xb_`` and ``col_`` pins toward
 the east end. The filter SRAM stands against the west edge, mirrored so that
 its pins face the array. The correction SRAM and the two lane SRAMs stand
@@ -239,13 +354,89 @@ wide, of which 51.4 um has rows. The tile is 597.456 x 190.080 um (run t8).
 Power
 ~~~~~
 
-The tile is fed from VDD and VSS bumps on a 50 um pitch for each rail, the
-VSS lattice offset by 25 um in x and y from the VDD lattice, whose first bump
-is at (25, 25) um. Each bump is a 16 um square pad, and at least two M9 straps
-of its rail pass under every pad. M7 straps join the partitions' M6 pins and
-the band's grid. M8 and M9 carry only power. The static drop limit of 3% at
-1.25 times peak power is 2.4% at the peak workload's power, shared as 0.5%
-for the partition and 1.9% for the tile.
+The static drop limit of 3% at 1.25 times peak power is 2.4% at the peak
+workload's power, shared as 0.5% (3.5 mV) for the partition and 1.9%
+(13.3 mV) for the tile, because the two drops add. Sign-off computes the
+drop with the kit's resistances: M1 1.268, M2 0.832, M4 0.487, M5 0.463,
+M6 0.380 and M7 to M9 0.401 ohm a square, V1 to V3 17.2, V4 and V5 11.8,
+V6 and V7 8.2 and V8 6.3 ohm a cut. The partition is fed over its M6 pins,
+and the tile at its bumps. At run b3's 38.7 mW the partition draws
+3.1 uA/um2 on average, which sets the grid below.
+
+.. list-table:: Partition grid and its drop budget
+   :header-rows: 1
+
+   * - element
+     - built
+     - budget
+     - derivation
+   * - rails
+     - M1 and M2, 0.018 um, every row
+     - 0.3 mV
+     - 0.85 uA/um on a rail (28 ohm/um) fed every 10 um from both ends
+   * - via stacks to M5
+     - V2 to V4 at every rail crossing
+     - 0.4 mV
+     - 8 uA through 46 ohm
+   * - M5 straps
+     - 0.12 um, each supply every 9.984 um
+     - 0.1 mV
+     - 31 uA/um on 3.9 ohm/um between M6 straps 2.56 um apart
+   * - V5 to the M6 pins
+     - every crossing
+     - 0.5 mV
+     - 80 uA a crossing
+   * - SRAM ties
+     - M5 straps of 0.216 um, each supply every 1.92 um over every SRAM,
+       joined to its M4 rails and to every M6 strap
+     - 2.0 mV
+     - 0.65 mV for each mW of a lane list SRAM (the smallest, 14.63 x 6 um),
+       measured at the floorplan with the SRAMs' power alone
+   * - M6 pins
+     - 0.288 um, each supply every 2.56 um
+     - none
+     - sign-off holds the pins at the supply; every 6 um SRAM is crossed
+       at least twice by each supply
+
+M6 carried 0.2% of the partition's signal wire in run b3, so the close M6
+pitch costs almost no routing. The tile joins the M6 pins from its M7 straps.
+
+.. list-table:: Tile grid and its drop budget
+   :header-rows: 1
+
+   * - element
+     - built
+     - budget
+     - derivation
+   * - bumps and M9
+     - four 1.8 um M9 straps every 4 um under each 16 um pad, along every
+       bump column
+     - 5 mV
+     - about 8 mA a VSS bump, spread over four 1.8 um feed squares, and up to
+       40 um of column to the nearest bump row of the rail
+   * - M8
+     - 1.8 um, VDD and VSS alternating every 5 um over the whole tile
+     - 2 mV
+     - 31 uA/um on 0.22 ohm/um, up to 25 um from an M9 column of its net
+   * - M7
+     - 1.2 um, each supply every 9.984 um
+     - 1 mV
+     - 10 um between M8 straps of its net
+   * - vias and the partitions' M6 pins
+     - every crossing, V6 with a 0.34 um by 0.08 um cut pitch
+     - 2 mV
+     - 55 mA a partition over some 600 crossings of each supply
+   * - bank ties
+     - M5 straps of 0.216 um every 1.92 um over each bank, 3 um clear of both
+       side edges, joined to its M4 rails and the M6 straps
+     - 2 mV
+     - 4 mA a bank
+
+The widths of M8 and M9 stay below 1.805 um, where the LEF asks for two cuts
+in every via, and below the 2 um width limit. M8 and M9 carry only power. A
+check at the floorplan, with the four partitions at 38.7 mW, the banks at
+3 mW and the band's logic left out, gave 7.05 mV (1.01%) on VDD and 9.09 mV
+(1.30%) on VSS, an estimate that sign-off replaces.
 
 First synthesis and the choice of COLS
 --------------------------------------
@@ -275,9 +466,133 @@ not yet swapped in), which lie far above the estimates:
 The partition's count fell by a quarter once each register group of a PE was
 clocked through its own clock gate instead of an enable multiplexer on every
 bit. Both levels stay within the bound of 1.5 times the planned cells. Their
-areas do not: the partition's core is about 17,300 um2 at 56% (145.6 x 121.5
-um), and the tile about 597 x 179 um. The main cost is the registers, about
-10,800 scan flops in each partition.
+areas do not: the partition's core is 17,116 um2 inside a die of 17,689 um2
+(run b3), and the tile is 597.456 x 190.080 um (run t8). The main cost is the
+registers, 10,788 scan flops in each partition (run b3).
+
+Planned size, corrected
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The size estimates of the requirements stay as they are, and the design is
+neither padded nor cut to meet them. The sizes that you plan with are those
+of the synthesis of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized (run)
+     - standard cells in the final layout (run)
+     - sign-off bound
+   * - ``pe_cluster``
+     - 26,000
+     - 57,352 (b3)
+     - 62,926 (b3)
+     - 78,000
+   * - ``npu_tile``, own cells
+     - 15,000
+     - 29,851 (t8)
+     - 32,947 (t8)
+     - 45,000
+   * - unique, one partition and the top
+     - 41,000
+     - 87,203
+     - 95,873
+     - 
+   * - whole tile, four partitions and the top
+     - 119,000
+     - 259,259
+     - 284,651
+     - 
+
+The synthesized counts are the figures that sign-off recorded for runs b3
+and t8. The sign-off bound is 1.5 times the locked figure of each level
+(52,000 and 30,000 cells). The final-layout counts include clock and repair
+buffers and leave out taps and fill. The register scratchpads and their read
+multiplexers account for most of the difference from the estimates.
+
+Counts for each unit are not yet recorded for the synthesis of record. The
+rows with a figure come from earlier syntheses and are marked with their
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - cells
+     - source
+   * - ``pe_cluster``
+     - ``pe_array`` (16 ``pe``)
+     - about 23,000
+     - synthesis after the clock-gate change of the PE registers (runs p1 to
+       p4), before the synthesis of record
+   * - ``npu_tile``
+     - ``reduce_tree``
+     - about 18,800
+     - synthesis of runs t1 and t2, before the scale recoding and the
+       removal of the data register resets of run t3
+   * - ``pe_cluster``
+     - ``pe_array`` (16 ``pe``)
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - ``filter_stage``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - ``outlier_lane`` (two)
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - ``correction_store``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - ``column_fold``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - ``cluster_seq``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - input registers of ``pe_cluster``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``axil_regs``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``tile_seq``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``stream_in``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``stream_out``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``bank_xbar``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``reduce_tree``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``glb_bank`` (eight)
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``npu_tile``
+     - ``reset_sync`` (two)
+     - to be filled from the synthesis report of the closure run
+     - closure run
 
 Sizes and margins
 -----------------
@@ -289,8 +604,9 @@ Sizes and margins
      - value
      - derivation
    * - partition core
-     - about 17,300 um2
-     - about 9,700 um2 of cells and macros at 56% (run p4)
+     - 17,116 um2
+     - the 145.584 x 121.5 um die less a 1.08 um margin on every side, with
+       9,544 um2 of cells and macros after placement at 55.76% (run b3)
    * - partition macros
      - 1,229 um2
      - 16.72 x 42 + 8.36 x 42 + 2 x 14.63 x 6 um
@@ -305,7 +621,9 @@ Sizes and margins
      - 512 ifmap and 512 ofmap words for the reference layer
    * - partition hold margin
      - 6 ps
-     - kept for flat timing across both levels
+     - kept for flat timing across both levels. Run b3 ended at 3.8 ps at the
+       fast corner, so the partition flow repairs hold with 20 ps of margin
+       from the clock tree on
    * - placed setup margin
      - 47 ps
      - 5% of the period, with scan flops, clock gates, OCV and uncertainty
@@ -332,5 +650,25 @@ review finding or a failing test, and its commit names that reason.
        registers
      - the top's clock-tree run missed setup by 79 ps at SS from
        ``wr_ready`` into the queue's data registers
+   * - ``(this revision)``
+     - ``reduce_tree``
+     - ``tree_carry`` and ``partial`` are declared as packed arrays, with
+       the same behaviour. ``partial`` is written and read a whole column
+       at a time, because Icarus cannot index a packed array twice after a
+       variable index
+     - in the top's sign-off of run t8, the ``rtl`` comparison paired 956
+       registers in ``u_reduce`` with the wrong RTL bits. Synthesis had
+       made memories of the two unpacked arrays, dropped their constant
+       bit 0 lanes and numbered the remaining flops by their place in the
+       narrowed word
+   * - ``(this revision)``
+     - ``npu_tile``
+     - scan chains 0 to 3 run in the RTL from ``scan_in`` through
+       ``u_cluster0`` to ``u_cluster3`` to ``scan_out``, and the
+       partitions' ``scan_en`` is the port. Stitching checks these links
+       and adds only the port buffers on ``scan_out[3:0]``
+     - in the top's sign-off of run t8, the ``equiv`` comparison failed on
+       the 16 partition ``scan_in`` pins, which stitching had rewired after
+       synthesis
 
 Coverage of lines and branches (at least 90%) runs in CI with the mutants.
