@@ -198,3 +198,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 32,947 standard cells in the final layout
      - not measured
      - :doc:`npu_tile_backend_2`
+   * - b4
+     - pe_cluster
+     - GDS and views, full sign-off (OPEN: ir, VDD 0.95%)
+     - +0.017 (func SS, sign-off)
+     - 0.000
+     - +0.034 (SS), +0.012 (FF)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 57,352 / 71,577 standard cells in the final layout
+     - 55.76% placed, 63.9% final
+     - :doc:`pe_cluster_backend_4`
