@@ -8,7 +8,8 @@ help:
 	@echo "Flow targets, for LEVEL = pe_cluster or npu_tile:"
 	@echo "  synth-LEVEL floorplan-LEVEL global-place-LEVEL place-LEVEL report-LEVEL check-floorplan-LEVEL"
 	@echo "  cts-LEVEL global-route-LEVEL route-LEVEL finish-LEVEL"
-	@echo "  views-LEVEL           GDS, LEF, Liberty by corner, netlist, SPEF and SDC in build/LEVEL/views"
+	@echo "  views-LEVEL           GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode in build/LEVEL/views"
+	@echo "  views                 the views of both levels, the partition first"
 	@echo "  abstract-pe_cluster   partition LEF and slow-corner Liberty from its placed database"
 	@echo "  ci-flow               partition through global placement, with the placement checks"
 	@echo "  clean-flow-LEVEL      remove the level's build products"
@@ -76,6 +77,10 @@ endef
 
 $(eval $(call FLOW_LEVEL_TARGETS,pe_cluster,))
 $(eval $(call FLOW_LEVEL_TARGETS,npu_tile,abstract-pe_cluster,abstract-pe_cluster views-pe_cluster))
+
+# Hand-off views of both levels
+.PHONY: views
+views: views-pe_cluster views-npu_tile
 
 # Partition views for the top
 .PHONY: abstract-pe_cluster

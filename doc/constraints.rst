@@ -268,12 +268,16 @@ Exceptions
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``func.sdc``
      - functional mode shifts nothing, and each clock gate follows its enable
-   * - ``set_multicycle_path -setup 7`` and ``-hold 6`` from ``scan_en``
-     - the tile flow's floorplan script, never a sign-off mode
+   * - ``set_multicycle_path -setup 7`` and ``-hold 6`` from ``scan_en``, and
+       ``-setup -end 3`` and ``-hold -end 2`` from ``scan_en`` to ``cfg_clk``
+     - the tile flow's floorplan and clock tree scripts, never a sign-off mode
      - mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` times it at the
        100 MHz shift clock, so the flow gives its tree seven core clock periods
        for setup (6,559 ps, inside the 7,000 ps that the shift budget leaves)
-       and keeps the hold check on the launching edge. Sign-off's mode ``shift`` is the
+       and keeps the hold check on the launching edge. For the ``cfg_clk``
+       registers of chain 7 the first pair would count setup in ``cfg_clk``
+       cycles and hold in ``core_clk`` cycles, so the tree stage adds a pair
+       that counts both in ``cfg_clk`` cycles (5,622 ps for setup). Sign-off's mode ``shift`` is the
        check of this exception.
    * - ``set_max_delay -ignore_clock_latency 937`` from ``core_rst_n`` and
        ``cfg_rst_n``

@@ -1,9 +1,34 @@
 # Hand-off views
 
 set design $::env(DESIGN_NAME)
-set corner $::env(VIEW_CORNER)
 set views_dir $::env(WORK_HOME)/views
 file mkdir $views_dir
+
+# Write the constraints of one sign-off mode
+# Each mode reads the files that sign-off reads for it, at the slow corner with the routed
+# parasitics, so that the budgets that count from the mean clock arrival are resolved.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set constraints [file join [file dirname [file dirname $::env(FLOW_LIB)]] constraints]
+  set mode_files [dict create \
+    func [list $constraints/func.sdc $::env(LEVEL_SDC)] \
+    shift [list $constraints/shift.sdc $::env(LEVEL_SDC) $constraints/${design}_shift.sdc]]
+  foreach lib_file $::env(SLOW_LIB_FILES) {
+    read_liberty $lib_file
+  }
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  foreach sdc_file [dict get $mode_files $mode] {
+    read_sdc $sdc_file
+  }
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+  puts "Views: wrote ${design}_$mode.sdc"
+  exit
+}
+
+set corner $::env(VIEW_CORNER)
 puts "Views: $design at the $corner corner"
 
 # Read one corner
@@ -39,7 +64,7 @@ puts "Views: wrote ${design}_$corner.lib"
 file copy -force $::env(RESULTS_DIR)/6_final.spef $views_dir/${design}_$corner.spef
 puts "Views: wrote ${design}_$corner.spef"
 
-# Write the abstract, netlist, constraints and layout once
+# Write the abstract, netlist, flow constraints and layout once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   file copy -force $::env(RESULTS_DIR)/6_final.v $views_dir/$design.v

@@ -81,7 +81,9 @@ SIGNOFF_STEPS = \
   "$(PYTHON) scripts/scan_shift.py --netlist $(TILE_RESULTS)/6_final.v --chains $(TILE_REPORTS)/scan_chains.txt --block $(PE_RESULTS)/6_final.v $(PE_REPORTS)/scan_chains.txt --work build/scan/npu_tile" \
   "$(PYTHON) scripts/xcheck.py" \
   "$(PYTHON) scripts/flat_timing.py" \
-  "$(PYTHON) scripts/measure.py"
+  "$(PYTHON) scripts/measure.py" \
+  "$(PYTHON) scripts/check_floorplan.py pe_cluster" \
+  "$(PYTHON) scripts/check_floorplan.py npu_tile"
 
 .PHONY: signoff
 signoff: views-pe_cluster views-npu_tile

@@ -20,7 +20,7 @@ puts "ECO: $::env(DESIGN_NAME) on $::env(NUM_CORES) threads"
 # Time the functional mode
 # The flow's SDC leaves scan_en and test_mode free. Held at 0 here, the repair works on the
 # paths that sign-off times in mode func, whose hold paths also cover mode shift.
-read_sdc [file normalize $::env(FLOW_LIB)/../../constraints/func.sdc]
+read_sdc [file join [file dirname [file dirname $::env(FLOW_LIB)]] constraints func.sdc]
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires
@@ -88,6 +88,9 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
+if {[env_var_exists_and_non_empty GRT_LAYER_ADJUSTMENTS]} {
+  source $::env(FLOW_LIB)/grt_layers.tcl
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ECO_EDITS_TCL)
@@ -111,6 +114,13 @@ check_placement -verbose
 
 # Destroy the wires of nets whose pins changed or moved
 set changed_nets 0
+set moved_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_places $name] || [dict get $old_places $name] ne [cell_place $inst]} {
+    lappend moved_boxes [$inst getBBox]
+  }
+}
 foreach net [$block getNets] {
   set name [$net getName]
   set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
@@ -132,14 +142,74 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed_nets nets to reroute"
 
+# Destroy the wires of the neighbours' nets
+# A new or moved cell can take the only access point of a pin beside it, and the router then
+# stops with DRT-1231 on a net that kept its wires. Nets of every cell that abuts a changed
+# cell in its row are rerouted as well.
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbour_nets 0
+foreach box $moved_boxes {
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach inst [dict get $rows [$box yMin]] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr neighbour_nets
+    }
+  }
+}
+puts "ECO: $neighbour_nets neighbouring nets to reroute"
+
 # Route the changed nets
+# A pin that still has no access point stops the router with DRT-1231. Its net loses its
+# wires too and the route starts again, at most ECO_ROUTE_ATTEMPTS times.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 {*}$route_args
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
+                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 {*}$route_args} message]} {
+    break
+  }
+  if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message match pin_name]} {
+    utl::error FLW 965 "ECO: detailed route stopped on attempt $attempt: $message"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 966 "ECO: no cell for pin $pin_name named by the router"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  puts "ECO: attempt $attempt stopped at $pin_name; rerouting [$net getName] and its cell's nets"
+  foreach other [$inst getITerms] {
+    set other_net [$other getNet]
+    if {$other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$other_net getWire]
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
+}
 set drc_count [detailed_route_num_drvs]
 
 # Fill the rows again

@@ -2,6 +2,15 @@
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
+
+# Count the scan enable exceptions in cfg_clk cycles for its registers
+# For the cfg_clk registers of chain 7, the floorplan's pair counts setup in cfg_clk cycles
+# and hold in core_clk cycles, which put their hold check 5.4 ns late and stopped hold
+# repair after the tree (RSZ-0060). This pair, more specific, counts both in cfg_clk cycles
+# and keeps setup inside the 7,000 ps that the shift budget leaves.
+set_multicycle_path -setup -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_multicycle_path -hold -end 2 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -255,6 +264,186 @@ while 1 {
 }
 puts [format "Clock: cfg_clk mean arrival %.1f ps against core_clk %.1f ps, %d delay buffers" \
   $cfg_mean $core_mean $added]
+
+# Hold the port registers near their clock's mean
+# Sign-off allows a port register 46.85 ps from its clock's mean at every corner, and 60 ps
+# of clock slew at the typical corner. Placement parasitics miss the detours of the clock
+# wires around the banks and through the crowded centre, which on a global route made the
+# centre's port leaves 10 to 25 ps later and a few leaves four times slower, so the tree is
+# judged on a global route. Port registers are held to 30 ps of the mean at the slow and
+# fast corners, and the typical clock-pin slew to 54 ps, to leave room for detailed routing.
+source $::env(FLOW_LIB)/port_clocks.tcl
+lassign $::env(CORNERS) slow_corner fast_corner
+set port_pins [port_register_pins {scan_en test_mode}]
+detailed_placement
+pin_access
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set arrivals [register_arrivals]
+report_port_clocks "before port balancing" $arrivals $port_pins $slow_corner $fast_corner
+
+set aim 30.0
+set slew_limit 54.0
+set reach 25.0
+set added 0
+set renames {}
+for {set round 1} {$round <= 6} {incr round} {
+  set leaves [dict create]
+  dict for {clock corners} $arrivals {
+    dict set leaves $clock [clock_leaves $arrivals $clock $slow_corner $fast_corner]
+  }
+
+  # Find slow leaves
+  # Sign-off limits the slew at every register clock pin, so every leaf is held to it, not
+  # only those of port registers. A compact leaf gets a stronger driver and a wide one is
+  # split at its widest gap.
+  set upsize {}
+  set split {}
+  dict for {clock clock_leaves} $leaves {
+    dict for {net_name leaf} $clock_leaves {
+      if {[dict get $leaf slew] <= $slew_limit} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      set xs [lmap iterm [net_sinks $net] {lindex [point_of $iterm] 0}]
+      set ys [lmap iterm [net_sinks $net] {lindex [point_of $iterm] 1}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > 20.0} {
+        lappend split [list $net_name [dict get $leaf slew] $span]
+      } else {
+        lappend upsize [list $net_name [dict get $leaf slew] $span]
+      }
+    }
+  }
+
+  # Find port registers off the mean
+  # A late one goes to the best leaf of its own source within reach whose registers sit
+  # within half the aim at both corners. Early ones are gathered by leaf for a delay buffer.
+  set moves {}
+  set early [dict create]
+  set early_clock [dict create]
+  if {[llength $upsize] + [llength $split] == 0} {
+    dict for {clock clock_leaves} $leaves {
+      set taken [dict create]
+      set stranded {}
+      foreach pin [dict keys [dict get $arrivals $clock $slow_corner pins]] {
+        if {![dict exists $port_pins $pin]} {
+          continue
+        }
+        set offset [worst_offset $arrivals $clock $pin [list $slow_corner $fast_corner]]
+        if {abs($offset) <= $aim} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set home [[$iterm getNet] getName]
+        if {$offset < 0} {
+          dict lappend early $home $pin
+          dict set early_clock $home $clock
+          continue
+        }
+        set here [point_of $iterm]
+        set source [dict get $clock_leaves $home source]
+        set best ""
+        dict for {net_name leaf} $clock_leaves {
+          if {$net_name eq $home || [dict get $leaf source] ne $source || [dict get $leaf location] eq ""} {
+            continue
+          }
+          set distance [distance_between $here [dict get $leaf location]]
+          set miss [tcl::mathfunc::max {*}[lmap value [dict values [dict get $leaf offsets]] {expr {abs($value)}}]]
+          if {$distance > $reach || $miss > $aim / 2 || [dict get $leaf slew] > $slew_limit - 10.0} {
+            continue
+          }
+          set load [expr {[llength [net_sinks [$block findNet $net_name]]] + ([dict exists $taken $net_name] ? [dict get $taken $net_name] : 0)}]
+          if {$load >= 16} {
+            continue
+          }
+          set score [expr {$miss + 0.5 * $distance}]
+          if {$best eq "" || $score < $best_score} {
+            set best $net_name
+            set best_score $score
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          lappend stranded $offset
+          continue
+        }
+        dict incr taken $best
+        lappend moves [list $pin $home $offset $best [dict get $clock_leaves $best offsets $slow_corner] $best_distance]
+      }
+      if {[llength $stranded] > 0} {
+        puts [format "Clock: %d late %s port registers have no earlier leaf within %.0f um, worst %+.1f ps" \
+          [llength $stranded] $clock $reach [tcl::mathfunc::max {*}$stranded]]
+      }
+    }
+  }
+  if {[llength $upsize] + [llength $split] + [llength $moves] + [dict size $early] == 0} {
+    break
+  }
+
+  # Edit inside an incremental global route
+  # Resizing and buffer insertion come before the connection edits, because they stop with
+  # EST-0104 once an edit outside the resizer has left parasitics pending.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach entry $upsize {
+    lassign $entry net_name slew span
+    set change [upsize_leaf_driver [$block findNet $net_name]]
+    puts [format "Clock: %s at %.1f ps of typical slew over %.0f um, %s" $net_name $slew $span \
+      [expr {$change eq "" ? "left as it is" : $change}]]
+  }
+  dict for {net_name pins} $early {
+    set clock [dict get $early_clock $net_name]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [point_of [sta::sta_to_db_pin $pin]] px py
+      set x [expr {$x + $px / [llength $pins]}]
+      set y [expr {$y + $py / [llength $pins]}]
+    }
+    set offsets [lmap pin $pins {worst_offset $arrivals $clock $pin [list $slow_corner $fast_corner]}]
+    set buffer_name ${clock}_port_delay$added
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${clock}_port_clock$added]]
+    lappend renames [list $buffer $buffer_name ${clock}_port_clock$added]
+    puts [format "Clock: %d port registers on %s from %+.1f to %+.1f ps behind %s" [llength $pins] $net_name \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $buffer_name]
+    incr added
+  }
+  foreach entry $split {
+    lassign $entry net_name slew span
+    set change [split_leaf [$block findNet $net_name]]
+    puts [format "Clock: %s at %.1f ps of typical slew over %.0f um, %s" $net_name $slew $span \
+      [expr {$change eq "" ? "left as it is" : $change}]]
+  }
+  foreach entry $moves {
+    lassign $entry pin home offset best best_offset distance
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    puts [format "Clock: %s moved from %s (%+.1f ps) to %s (%+.1f ps at the slow corner), %.1f um away" \
+      [get_full_name $pin] $home $offset $best $best_offset $distance]
+  }
+
+  # Route the changed nets again and measure
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set arrivals [register_arrivals]
+}
+report_port_clocks "after port balancing" $arrivals $port_pins $slow_corner $fast_corner
+
+# Drop the number that insert_buffer appends to each name
+# This waits until routing is done, because the router's pin access keeps the old names.
+foreach entry $renames {
+  lassign $entry buffer buffer_name net_name
+  $buffer rename $buffer_name
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] rename $net_name
+    }
+  }
+}
 
 # Drop the scan enable's setup checks from the flow's repair
 # Both sign-off modes hold scan_en and test_mode constant, so their setup paths at the

@@ -31,6 +31,15 @@ export BANK_PIN_CHANNEL = 20
 export MACRO_ROWS_HALO_X = 5
 export BAND_CENTRE_WIDTH = 58
 export STRAP_PITCH = 10
+# Run t8 dropped 4.71% (VDD) and 5.69% (VSS) with two 1.6 um straps under each pad and no
+# M8 or M9 between pads; the derivation in the specification sizes this mesh.
+export M9_STRAPS_PER_PAD = 4
+export M9_PAD_PITCH = 4
+export M8_STRAP_PITCH = 10
+export M7_STRAP_WIDTH = 1.2
+export BANK_STRAP_PITCH = 1.92
+export BANK_STRAP_WIDTH = 0.216
+export BANK_STRAP_CLEARANCE = 3
 
 # Routing layers
 export MAX_ROUTING_LAYER = M7
@@ -48,10 +57,20 @@ export TYPICAL_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_typical.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/pe_cluster.gds
 
 # Clock balancing around the tree
-# Each bank's SRAM is the only load of its own clock gate, so it stays on the gate.
-export PRE_CTS_TCL = $(FLOW_LIB)/cts_hold_srams.tcl
 export CLOCK_TCL = $(FLOW_DIR)/npu_tile/clock.tcl
 export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/pe_cluster_slow.lib
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+endif
+
+# Repair margins
+# Run t8 left 120 pins over the 320 ps slew limit at SS after routing (crossbar outputs to the
+# partitions, worst 439 ps), so repair before and after the tree aims 30% below the limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
+
+# Hold margin from the tree on
+# Run t8 missed hold by 10 ps at FF with a margin of 10 after routing.
+ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
+export HOLD_SLACK_MARGIN = 20
 endif

@@ -136,3 +136,11 @@ place_edge_pins south M5 [expr {$other_to - 0.384 * [llength $other_pins]}] $oth
 # Place register port pins west
 set register_pins [ports_matching {s_axil_* irq cfg_clk cfg_rst_n}]
 place_edge_pins west M4 [expr {$core_y0 + 1.0}] [expr {$band_top - 1.0}] $register_pins
+
+# Time scan enable at the shift rate
+# Functional mode holds scan_en at 0, and shift mode times it against the 100 MHz shift clock,
+# so the flow gives its paths seven core clock periods for setup (6,559 ps, inside the 7,000 ps
+# that the shift budget leaves) and keeps hold on the launching edge.
+# The written SDC carries the two exceptions into every later stage of the flow only.
+set_multicycle_path -setup 7 -from [get_ports scan_en]
+set_multicycle_path -hold 6 -from [get_ports scan_en]

@@ -28,38 +28,37 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - 0.288}] -offset [expr {$m6_pitch / 4}]
 
 # Add M7 straps over everything
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_pitch \
-  -spacing [expr {$m7_pitch / 2 - 0.544}] -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -pitch $m7_pitch \
+  -spacing [expr {$m7_pitch / 2 - $::env(M7_STRAP_WIDTH)}] -offset [expr {$m7_pitch / 4}]
 puts "Grid: M5 every $m5_pitch um, M6 every $m6_pitch um, M7 every $m7_pitch um"
 
-# Add the M8 and M9 straps under the bumps
-# VDD bumps lie on a 50 um lattice from (25, 25) um and VSS bumps 25 um off in x and y.
-# Each 16 um pad gets two straps of its rail, moved inward at the die edge to stay in the core.
+# Add the M8 and M9 mesh
+# VDD bumps lie on a 50 um lattice from (25, 25) um and VSS bumps 25 um off in x and y, so
+# the bump columns alternate VDD and VSS every 25 um. Each 16 um pad gets M9_STRAPS_PER_PAD
+# straps every M9_PAD_PITCH along its column, and sign-off feeds each strap over a square of
+# its width under the pad. Straps are 1.8 um wide, under the 1.805 um at which the LEF asks
+# for two cuts in every via and below the 2 um width limit. M8 alternates VDD and VSS every
+# M8_STRAP_PITCH / 2 over the whole tile and joins every M9 strap of its net and every M7
+# strap. M8 and M9 carry power only, since signals stop at M7. pdngen places a strap's
+# centre line at its offset, and it dropped M8 and M9 straps that stood 1.2 um apart.
 set bump_pitch 50.0
-set pad 16.0
-set strap_width 1.6
-set strap_gap 0.5
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-foreach {layer low high die_high} [list M9 $core_x0 $core_x1 $die_x1 M8 $core_y0 $core_y1 $die_y1] {
-  set count 0
-  foreach {net first} {VDD 25.0 VSS 50.0} {
-    for {set centre $first} {$centre < $die_high} {set centre [expr {$centre + $bump_pitch}]} {
-      set lowest [expr {max($centre - $pad / 2, $low) + $strap_width / 2}]
-      set highest [expr {min($centre + $pad / 2, $high) - $strap_width / 2}]
-      set pair [list [expr {max($centre - 4.0, $lowest)}] [expr {min($centre + 4.0, $highest)}]]
-      if {[lindex $pair 1] - [lindex $pair 0] < $strap_width + $strap_gap} {
-        utl::error FLW 930 "Two $layer $net straps do not fit under the bump pad at $centre um"
-      }
-      foreach strap $pair {
-        add_pdn_stripe -grid core -layer $layer -width $strap_width -nets $net -pitch $bump_pitch -number_of_straps 1 \
-          -offset [format %.3f [expr {$strap - $strap_width / 2 - $low}]]
-        incr count
-      }
-    }
+set half_bump [expr {$bump_pitch / 2}]
+set wide 1.8
+set pad_straps $::env(M9_STRAPS_PER_PAD)
+set pad_pitch $::env(M9_PAD_PITCH)
+foreach {net first} [list VDD $half_bump VSS $bump_pitch] {
+  for {set strap 0} {$strap < $pad_straps} {incr strap} {
+    set centre [expr {$first + ($strap - ($pad_straps - 1) / 2.0) * $pad_pitch}]
+    add_pdn_stripe -grid core -layer M9 -width $wide -pitch $bump_pitch -nets $net \
+      -offset [format %.3f [expr {$centre - $core_x0}]]
   }
-  puts "Grid: $count $layer straps under the bump pads"
 }
+set m8_pitch $::env(M8_STRAP_PITCH)
+foreach {net first} [list VDD $half_bump VSS [expr {$half_bump + $m8_pitch / 2.0}]] {
+  add_pdn_stripe -grid core -layer M8 -width $wide -pitch $m8_pitch -nets $net \
+    -offset [format %.3f [expr {fmod($first - $core_y0, $m8_pitch)}]]
+}
+puts "Grid: $pad_straps M9 straps under each bump pad, M8 every [expr {$m8_pitch / 2.0}] um"
 
 # Join the layers
 # The via cut pitches above M6 keep the via arrays within the deck's spacing rules.
@@ -75,5 +74,18 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells pe_cluster -
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the bank rails
+# Each bank's M4 supply rails meet M5 straps of both supplies every BANK_STRAP_PITCH, kept
+# BANK_STRAP_CLEARANCE um inside both side edges, so that the pin column's escapes to M5
+# stay clear whichever side the pins face. The banks' views block M1 to M4 only.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
+set bank_pitch [expr {round($::env(BANK_STRAP_PITCH) / 0.096) * 0.096}]
+set bank_width $::env(BANK_STRAP_WIDTH)
+set bank_clearance $::env(BANK_STRAP_CLEARANCE)
+set bank_master [[ord::get_db] findMaster fakeram_256x64]
+set bank_span [expr {[$bank_master getWidth] / double($dbu) - 2 * $bank_clearance - $bank_pitch / 2 - $bank_width}]
+set bank_pairs [expr {int(floor($bank_span / $bank_pitch)) + 1}]
+add_pdn_stripe -grid bank -layer M5 -width $bank_width -pitch $bank_pitch \
+  -spacing [expr {$bank_pitch / 2 - $bank_width}] -offset $bank_clearance -number_of_straps $bank_pairs
 add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+puts "Grid: $bank_pairs pairs of bank straps $bank_width um wide every $bank_pitch um"
