@@ -88,10 +88,12 @@ testbench (``+test=NAME``).
      - Each bump is a 16 um pad with at least two M9 straps of its rail under
        it; the drop is shared as 0.5% (partition) and 1.9% (tile).
      - ``signoff`` ir at both levels on the peak workload, with the tile fed
-       at its bump pads. Partition (run b3): 2.53% VDD and 4.36% VSS at an
-       SRAM's supply pins, against 0.5%, listed as open. Tile (run t8): 4.71%
-       VDD and 5.69% VSS against 1.9%, worst where each partition's current
-       enters the top grid, listed as open.
+       at its bump pads. Partition (run b4, SRAM straps and M6 every
+       2.56 um): 0.95% VDD and 0.40% VSS against 0.5%, the VDD peak at row
+       ends beside an SRAM halo, listed as open (run b3: 2.53% and 4.36%).
+       Tile (run t9, M8 and M9 mesh with four feed straps under each pad):
+       2.34% VDD and 2.23% VSS against 1.9%, worst in the band's centre,
+       listed as open (run t8: 4.71% and 5.69%).
    * - DR-10
      - With ``test_mode`` held at 1 in the flow, OpenSTA passes no edge through
        the clock gates, so shift paths got no hold repair.
@@ -100,9 +102,9 @@ testbench (``+test=NAME``).
        sign-off mode ``func`` holds them at 0 by case analysis. Mode
        ``shift`` leaves both free (see DR-13).
      - ``signoff`` timing in mode ``shift`` at the fast corner at both levels.
-       Partition (run b3): hold +0.004 ns. Tile (run t8): hold -0.010 ns on
-       10 endpoints, the same register port paths as in mode ``func``, listed
-       as open.
+       Partition (run b4): hold +0.012 ns. Tile (run t9): hold -0.001 ns on
+       1 endpoint in both modes, listed as open (run t8: -0.010 ns on 10
+       endpoints).
    * - DR-11
      - After an odd number of commands a toggle stands at 1. A core reset
        that cleared the core's copy, or a register reset that cleared the
@@ -156,7 +158,27 @@ testbench (``+test=NAME``).
      - no test: the register block has no channel-count field, so no
        testbench run can request such a layer
 
-DR-11 to DR-14 come from a later pass over the plan, worked on the design as
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - Every crossbar register takes data from all eight banks, so a centre
+       wide enough to route (61.4 um) puts the outer banks beyond the plan's
+       120 um reach (151.4 um in run t8, 154.1 um in run t9).
+     - moderate
+     - The specification replaces the 120 um with a bound of 240 um derived
+       from the read path's sign-off slack at SS (+191 ps at 154 um in run
+       t9, about 1.2 ps/um of buffered wire, 47 ps kept as margin).
+     - ``scripts/check_floorplan.py npu_tile`` and ``signoff`` slack at SS
+       (run t9)
+
+DR-15 comes from the closure of run t8. DR-11 to DR-14 come from a later pass over the plan, worked on the design as
 it stood. The design already handled DR-11 and DR-12, DR-13 was fixed in the
 shift-mode constraints, and DR-14 remains open.
 

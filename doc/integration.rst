@@ -7,10 +7,10 @@ copies of the partition ``pe_cluster``. You place it as a macro, connect its
 two clocks, two resets, the fabric streams, the AXI4-Lite port and the scan
 pins, and feed its supply from the package bumps.
 
-This release is not signed off. The last full sign-off runs are b3 for the
-partition and t8 for the tile, and both end SIGNOFF OPEN. The hand-off views
-come from the closure run, partition run |TBD-partition-run| and tile run
-|TBD-tile-run|. Every figure below names the run that made it, and the open
+This release is not signed off. The hand-off views come from the closure
+runs, partition run |fig-partition-run| (SIGNOFF OPEN on its static drop) and
+tile run |fig-tile-run|, whose DRC, setup, slew, flat timing and
+static drop misses are listed under Known limits. Every figure below names the run that made it, and the open
 items are listed under Known limits.
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
@@ -155,14 +155,14 @@ rail, the ``VSS`` lattice offset by 25 um in x and y.
    * - ``VDD``
      - (25 + 50i, 25 + 50j), i = 0 to 11, j = 0 to 3
      - 48
-     - |TBD-vdd-feed-points|
+     - |fig-vdd-feed-points|
    * - ``VSS``
      - (50 + 50i, 50 + 50j), i = 0 to 10, j = 0 to 2
      - 33
-     - |TBD-vss-feed-points|
+     - |fig-vss-feed-points|
 
 Each bump has a 16 um square pad. Vertical M9 straps of its rail run the full
-height of the tile under every pad column, |TBD-pad-straps| under each pad,
+height of the tile under every pad column, |fig-pad-straps| under each pad,
 and M8 straps of alternating rails cross them over the whole tile. The
 sign-off configuration feeds each rail at one point on each of its M9 straps
 under each pad. The tile's layout holds these straps but no pad, so your bump
@@ -177,19 +177,19 @@ supply rails are tied to M5 straps of both rails every 1.92 um.
 
    * - figure
      - runs b3 and t8
-     - closure run
+     - runs b4 and t9
    * - power at the peak workload, typical corner, tile
      - 194 mW (t8, estimate)
-     - |TBD-tile-power|
+     - |fig-tile-power|
    * - power at the peak workload, typical corner, each partition
      - 38.7 mW (b3)
-     - |TBD-partition-power|
+     - |fig-partition-power|
    * - static IR drop at 1.25 times peak, tile (share 1.9%)
      - 4.71% on ``VDD``, 5.69% on ``VSS`` (t8, estimate)
-     - |TBD-tile-ir|
+     - |fig-tile-ir|
    * - static IR drop at 1.25 times peak, partition (share 0.5%)
      - 2.53% on ``VDD``, 4.36% on ``VSS`` (b3)
-     - |TBD-partition-ir|
+     - |fig-partition-ir|
 
 At 1.25 times the power of run t8 the tile draws about 350 mA. The drop limit
 of the specification (3% at 1.25 times peak power) is shared between the
@@ -234,13 +234,13 @@ Clock insertion inside the tile at the slow corner (estimate):
      - closure run
    * - top ``core_clk`` registers
      - 761.1 ps
-     - |TBD-core-insertion|
+     - |fig-core-insertion|
    * - top ``cfg_clk`` registers
      - 701.4 ps
-     - |TBD-cfg-insertion|
+     - |fig-cfg-insertion|
    * - partition clock pins
      - 375.9 ps
-     - |TBD-partition-pin-arrival|
+     - |fig-partition-pin-arrival|
 
 The top's register tree is more than twice the partition's own insertion
 (323.9 ps, run b3), because the tree builder and the balancing script both
@@ -330,7 +330,7 @@ straight from a register, except ``s_axil_rresp``, which is tied to OKAY.
 Run t8 measured the tile's port registers up to 60.0 ps from their mean
 arrival at the slow corner, against the sign-off limit of 46.85 ps, so a port
 path can have up to 60.0 ps more or less time than its budget assumes
-(estimate). The closure run gives |TBD-port-register-spread|.
+(estimate). The closure run gives |fig-port-register-spread|.
 
 Scan and test
 -------------
@@ -357,19 +357,19 @@ and every stage takes the inverted output of the stage before, so
    * - 4
      - ``core_clk``
      - the top's own ``core_clk`` registers
-     - |TBD-chain4-flops|
+     - |fig-chain4-flops|
    * - 5
      - ``core_clk``
      - the top's own ``core_clk`` registers
-     - |TBD-chain5-flops|
+     - |fig-chain5-flops|
    * - 6
      - ``core_clk``
      - the top's own ``core_clk`` registers
-     - |TBD-chain6-flops|
+     - |fig-chain6-flops|
    * - 7
      - ``cfg_clk``
      - the top's ``cfg_clk`` registers
-     - |TBD-chain7-flops|
+     - |fig-chain7-flops|
 
 Chains never mix clocks. The two stages of a reset synchronizer stay together
 and in order on one chain, and no chain ends on a first stage. The RTL wires
@@ -381,7 +381,7 @@ buffer at each ``scan_out`` port. The final netlist is therefore the
 reference for chain order, and the chain report of the tile's flow gives each
 chain's flops in order. The scan shift simulation passed all 8 chains of run
 t8 and all 4 partition chains of run b3. On the closure run it gives
-|TBD-scan-shift|.
+|fig-scan-shift|.
 
 Hand-off views
 --------------
@@ -487,48 +487,53 @@ listed below with its figure.
      - -0.025 ns at 5 endpoints from ``u_stream_in`` into the crossbar's
        ``xb_data`` registers, and -0.008 ns at 8 ``wr_data`` ports (t8,
        estimate)
-     - |TBD-tile-setup|
+     - |fig-tile-setup|
    * - tile hold, fast corner, func and shift
      - 0 ns or better
      - -0.010 ns at 10 endpoints, the register port's command toggles into
        ``u_stream_in`` (t8, estimate)
-     - |TBD-tile-hold|
+     - |fig-tile-hold|
    * - flat timing across both levels
      - 0 ns or better
      - setup -0.078 ns at the ``wr_data`` ports, hold -0.027 ns (t8)
-     - |TBD-flat-timing|
+     - |fig-flat-timing|
+   * - DRC of the tile, 240 of 1,200 windows
+     - no marker beyond a stock block's
+     - passed (t8)
+     - M7.W.2 (113 markers, 1.2 um M7 straps over the 0.64 um limit) and
+       M4.W.3 (805 markers at the SRAMs of the partition copies), open (t9)
    * - slew at the slow corner, tile
      - 320 ps
      - 120 pins over, worst 439 ps on crossbar outputs, and ``scan_in[0]`` to
        ``scan_in[3]`` with no port buffer (t8)
-     - |TBD-tile-slew|
+     - |fig-tile-slew|
    * - slew at the slow corner, partition
      - 320 ps
      - 70 pins over, worst 394 ps on PE operand inputs of row 0 (b3)
-     - |TBD-partition-slew|
+     - |fig-partition-slew|
    * - port register spread at the slow corner
      - 46.85 ps from the mean
      - 60.0 ps (t8)
-     - |TBD-port-register-spread|
+     - |fig-port-register-spread|
    * - register clock slew at the typical corner
      - 60 ps
      - 73 ps on three register-port flops behind one ``cfg_clk`` leaf
        buffer (t8)
-     - |TBD-clock-slew|
+     - |fig-clock-slew|
    * - static IR drop, tile and partition
      - 1.9% and 0.5%
      - as under Power (t8, b3)
-     - |TBD-tile-ir| and |TBD-partition-ir|
+     - |fig-tile-ir| and |fig-partition-ir|
    * - equivalence and RTL comparison, tile
      - equal
      - fail on names alone, the 16 partition ``scan_in`` pins that stitching
        rewired and 956 ``u_reduce`` flops named one bit off (t8)
-     - |TBD-equiv-rtl|
+     - |fig-equiv-rtl|
    * - bank read registers from the bank pins
      - 120 um
      - 151.4 um from the farthest bank, because the centre was widened for
        routing (t8)
-     - |TBD-read-register-distance|
+     - |fig-read-register-distance|
 
 The RTL of this release wires chains 0 to 3 through the partitions and
 declares ``tree_carry`` and ``partial`` in ``reduce_tree`` as packed arrays,
@@ -538,36 +543,36 @@ straight to the partitions' pins past the port buffering. No sign-off run
 has confirmed either change yet. Run t8
 timed the scan enable's transitions in neither mode, because its shift mode
 held ``scan_en`` at 1. The closure run times them in mode ``shift`` and gives
-|TBD-shift-scan-en|.
+|fig-shift-scan-en|.
 
 The flow's own parasitics reader finds no parasitics for the nets of the
 SRAM clock buffers that the tile's clock script adds. Sign-off extracts its
 own parasitics and is not affected.
 
-.. |TBD-partition-run| replace:: [TBD: partition run of the closure run]
-.. |TBD-tile-run| replace:: [TBD: tile run of the closure run]
-.. |TBD-vdd-feed-points| replace:: [TBD: VDD feed points, closure run]
-.. |TBD-vss-feed-points| replace:: [TBD: VSS feed points, closure run]
-.. |TBD-pad-straps| replace:: [TBD: M9 straps a pad and their width, closure run]
-.. |TBD-tile-power| replace:: [TBD: tile power, closure run]
-.. |TBD-partition-power| replace:: [TBD: partition power, closure run]
-.. |TBD-tile-ir| replace:: [TBD: tile IR drop on VDD and VSS, closure run]
-.. |TBD-partition-ir| replace:: [TBD: partition IR drop on VDD and VSS, closure run]
-.. |TBD-core-insertion| replace:: [TBD: core_clk insertion, closure run]
-.. |TBD-cfg-insertion| replace:: [TBD: cfg_clk insertion, closure run]
-.. |TBD-partition-pin-arrival| replace:: [TBD: partition clock pin arrival, closure run]
-.. |TBD-port-register-spread| replace:: [TBD: port register spread, closure run]
-.. |TBD-chain4-flops| replace:: [TBD: chain 4 flops, closure run]
-.. |TBD-chain5-flops| replace:: [TBD: chain 5 flops, closure run]
-.. |TBD-chain6-flops| replace:: [TBD: chain 6 flops, closure run]
-.. |TBD-chain7-flops| replace:: [TBD: chain 7 flops, closure run]
-.. |TBD-scan-shift| replace:: [TBD: scan shift result, closure run]
-.. |TBD-tile-setup| replace:: [TBD: tile setup WNS, closure run]
-.. |TBD-tile-hold| replace:: [TBD: tile hold WNS, closure run]
-.. |TBD-flat-timing| replace:: [TBD: flat setup and hold WNS, closure run]
-.. |TBD-tile-slew| replace:: [TBD: tile slew misses, closure run]
-.. |TBD-partition-slew| replace:: [TBD: partition slew misses, closure run]
-.. |TBD-clock-slew| replace:: [TBD: register clock slew, closure run]
-.. |TBD-equiv-rtl| replace:: [TBD: equivalence and RTL comparison, closure run]
-.. |TBD-read-register-distance| replace:: [TBD: bank read register distance, closure run]
-.. |TBD-shift-scan-en| replace:: [TBD: scan_en slack in mode shift, closure run]
+.. |fig-partition-run| replace:: b4
+.. |fig-tile-run| replace:: t9
+.. |fig-vdd-feed-points| replace:: 192 (four a bump)
+.. |fig-vss-feed-points| replace:: 132 (four a bump)
+.. |fig-pad-straps| replace:: four M9 straps of 1.8 um at a 4 um pitch
+.. |fig-tile-power| replace:: 195 mW (run t9, typical corner)
+.. |fig-partition-power| replace:: 39.0 mW (run b4, typical corner)
+.. |fig-tile-ir| replace:: 2.34% on VDD and 2.23% on VSS (run t9, over the 1.9% share)
+.. |fig-partition-ir| replace:: 0.95% on VDD and 0.40% on VSS (run b4, over the 0.5% share on VDD)
+.. |fig-core-insertion| replace:: 734.5 ps mean at SS (run t9)
+.. |fig-cfg-insertion| replace:: 666.7 ps mean at SS (run t9)
+.. |fig-partition-pin-arrival| replace:: 348.9 ps mean at SS (run t9)
+.. |fig-port-register-spread| replace:: within 46.85 ps of the mean at every corner (run t9, sign-off clocks check)
+.. |fig-chain4-flops| replace:: 1,365
+.. |fig-chain5-flops| replace:: 1,365
+.. |fig-chain6-flops| replace:: 1,364
+.. |fig-chain7-flops| replace:: 206
+.. |fig-scan-shift| replace:: every chain passes on the final netlists (runs b4 and t9)
+.. |fig-tile-setup| replace:: -0.045 ns at 29 endpoints and -0.029 ns at 16 ``wr_data`` ports (run t9, open)
+.. |fig-tile-hold| replace:: -0.001 ns at 1 endpoint (run t9, open)
+.. |fig-flat-timing| replace:: setup -0.097 ns and hold -0.030 ns (run t9, open)
+.. |fig-tile-slew| replace:: 18 pins over, worst 425 ps inside ``u_stream_out`` (run t9, open)
+.. |fig-partition-slew| replace:: none (run b4)
+.. |fig-clock-slew| replace:: within 60 ps at TT (run t9, sign-off clocks check)
+.. |fig-equiv-rtl| replace:: both pass (run t9)
+.. |fig-read-register-distance| replace:: 154.1 um, within the 240 um of DR-15 (run t9)
+.. |fig-shift-scan-en| replace:: met at SS and FF in mode shift (run t9)

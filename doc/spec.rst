@@ -177,8 +177,16 @@ The global-buffer read passes the bank select and the crossbar into the
 crossbar's output register in the cycle after the SRAM access, with no
 register between. The path is the SRAM's clock-to-output (218 ps, plus 10%
 because the SRAM has a typical view only), an 8:1 bank select, a 2:1 half
-select and at most 120 um of wire, about 400 ps in all. The banks therefore
-stand within 120 um of that register.
+select and at most 120 um of wire, about 400 ps in all, as first planned.
+Every crossbar register takes data from all eight banks, so with a centre
+wide enough to route, the outer banks stand up to 154.1 um from the
+registers on the far side (run t9). The bound is therefore taken from the
+read path's timing instead. At SS in run t9 the worst read path from a bank
+to a crossbar or output-queue register has +191 ps of slack with 154 um of
+buffered wire, and that wire costs about 1.2 ps/um (174 ps over the two
+wire buffers of the worst path). Keeping the 47 ps placed setup margin,
+the read registers may stand 154 + (191 - 47) / 1.2 = 274 um from a bank's
+pins, and the floorplan check holds them to 240 um.
 
 A partition's column sum reaches its global-buffer write in at most 10
 cycles from the partition's ``col_`` register. The count is at the limit,
@@ -419,7 +427,8 @@ pitch costs almost no routing. The tile joins the M6 pins from its M7 straps.
      - 2 mV
      - 31 uA/um on 0.22 ohm/um, up to 25 um from an M9 column of its net
    * - M7
-     - 1.2 um, each supply every 9.984 um
+     - 1.2 um, each supply every 9.984 um (above the 0.64 um width limit of
+       M7, which sign-off's DRC reports in run t9)
      - 1 mV
      - 10 um between M8 straps of its net
    * - vias and the partitions' M6 pins
@@ -436,7 +445,12 @@ The widths of M8 and M9 stay below 1.805 um, where the LEF asks for two cuts
 in every via, and below the 2 um width limit. M8 and M9 carry only power. A
 check at the floorplan, with the four partitions at 38.7 mW, the banks at
 3 mW and the band's logic left out, gave 7.05 mV (1.01%) on VDD and 9.09 mV
-(1.30%) on VSS, an estimate that sign-off replaces.
+(1.30%) on VSS. Sign-off of run t9 gave 2.34% on VDD and 2.23% on VSS, at the
+band's centre near the south edge, where the band's own M5 and M6 straps,
+every 10 um, and the 40 um to the nearest VSS bump row set the drop. The
+partition's sign-off in run b4 gave 0.95% on VDD and 0.40% on VSS, the VDD
+peak at row ends whose M5 strap stops at an SRAM halo. Both stay above
+their shares.
 
 First synthesis and the choice of COLS
 --------------------------------------

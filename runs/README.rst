@@ -209,3 +209,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,352 / 71,577 standard cells in the final layout
      - 55.76% placed, 63.9% final
      - :doc:`pe_cluster_backend_4`
+   * - t9
+     - npu_tile
+     - GDS and views, full sign-off (FAIL: drc, crossings); ECO round on a copy failed routing and LVS
+     - -0.045 (func SS, sign-off); flat -0.097
+     - -0.437 (sign-off)
+     - -0.001 (FF, sign-off); flat -0.030
+     - 0
+     - 0 router, LVS pass, DRC fails M7.W.2 and M4.W.3
+     - 30,150 / 37,732 standard cells in the final layout
+     - 72.2% placed
+     - :doc:`npu_tile_backend_3`

@@ -27,7 +27,8 @@ TARGETS = {
         "halo_um": 2.0,
         "routing_layers": ("M2", "M7"),
         "channel_um": 12.0,
-        "bank_reach_um": 120.0,
+        # Derived in the specification (Pipeline bounds) from the read path's sign-off slack
+        "bank_reach_um": 240.0,
     },
 }
 
