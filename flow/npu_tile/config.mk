@@ -23,6 +23,7 @@ export BAND_STRIP = 20
 # Floorplan and grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/npu_tile/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIB)/pdn_vias.tcl
 export BANK_PIN_CHANNEL = 20
 
 # Keep cells 5 um from the macros

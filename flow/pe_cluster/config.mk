@@ -24,7 +24,12 @@ export PLACED_AREA_RATIO = 1.035
 # Floorplan and grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/pe_cluster/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pe_cluster/pdn.tcl
-export STRAP_PITCH = 10
+export POST_PDN_TCL = $(FLOW_LIB)/pdn_vias.tcl
+# M5 straps of each supply every 5 um
+# Run b4 dropped 0.95% on VDD at row ends west of the lane list SRAMs, fed from one strap
+# 9.5 um away because the next stops at the SRAM's halo. At 5 um no row end is farther than
+# 5 um from a strap; the grid then takes 4.8% of M5's tracks instead of 2.4%.
+export STRAP_PITCH = 5
 export M6_STRAP_PITCH = 2.56
 export SRAM_STRAP_PITCH = 1.92
 export SRAM_STRAP_WIDTH = 0.216
