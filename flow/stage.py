@@ -92,7 +92,7 @@ STAGES = {
         "output_dir": "views",
         "outputs": ["{level}.gds", "{level}.lef", "{level}.v", "{level}.sdc", "{level}_slow.lib",
                     "{level}_typical.lib", "{level}_fast.lib", "{level}_slow.spef", "{level}_typical.spef",
-                    "{level}_fast.spef", "{level}_func.sdc", "{level}_shift.sdc"],
+                    "{level}_fast.spef", "{level}_func.sdc", "{level}_shift.sdc", "{level}_slow_clock.txt"],
     },
 }
 

@@ -55,6 +55,28 @@ set ::clock_tree_built 1
 read_sdc $model_sdc_name
 set_propagated_clock [all_clocks]
 
+# Write the registers' mean clock arrival
+# The top balances its registers against the partition's flops, whose mean arrival behind
+# the clock pin the timing model does not carry: it gives only the earliest and the latest.
+if {$corner eq "slow"} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 980 "No register clock arrivals in $design"
+  }
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+  set clock_file [open $views_dir/${design}_slow_clock.txt w]
+  puts $clock_file [format "mean_register_clock_arrival %.1f ps over %d register clock pins, min %.1f, max %.1f, slow corner" \
+    $mean [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $clock_file
+  puts "Views: wrote ${design}_slow_clock.txt, mean register clock arrival [format %.1f $mean] ps"
+}
+
 # Write the timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 puts "Views: wrote ${design}_$corner.lib"

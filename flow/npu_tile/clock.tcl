@@ -15,24 +15,19 @@ set delay_cell $::env(CLOCK_DELAY_CELL)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Read the partition's insertion delay from its slow view
-# The view gives the earliest and the latest register of the partition, and the midpoint
-# stands for their mean, as the top's registers are taken at their mean.
-set view [open $::env(PARTITION_SLOW_LIB)]
-set text [read $view]
-close $view
-set pattern {timing_type\s*:\s*(min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
-set bounds [dict create]
-foreach {match kind value} [regexp -all -inline $pattern $text] {
-  dict set bounds $kind $value
+# Read the partition's mean register clock arrival behind its pin
+# The partition's views stage writes it at the slow corner on its routed parasitics. The
+# midpoint of the timing model's earliest and latest register (298.3 ps in run b4) stood
+# 30 ps under the mean that sign-off measured (328.9 ps), and the top's registers, balanced
+# to the midpoint, came out after the partitions' flops.
+set clock_file [open $::env(PARTITION_CLOCK_FILE)]
+set clock_line [gets $clock_file]
+close $clock_file
+if {![regexp {^mean_register_clock_arrival ([0-9.]+) ps} $clock_line match insertion]} {
+  utl::error FLW 950 "No mean register clock arrival in $::env(PARTITION_CLOCK_FILE)"
 }
-if {![dict exists $bounds min] || ![dict exists $bounds max]} {
-  utl::error FLW 950 "No min and max clock_tree_path in $::env(PARTITION_SLOW_LIB)"
-}
-set bounds [list [dict get $bounds min] [dict get $bounds max]]
-set insertion [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
-puts [format "Clock: partition insertion delay %.1f to %.1f ps at the slow corner, %.1f taken" \
-  {*}$bounds $insertion]
+puts [format "Clock: partition registers %.1f ps behind the clock pin at the slow corner (%s)" \
+  $insertion [file tail $::env(PARTITION_CLOCK_FILE)]]
 
 # Balance at the slow corner, or at the only one loaded
 set ::balance_corner [expr {[info exists ::env(CORNERS)] ? "slow" : ""}]
@@ -106,12 +101,81 @@ proc register_branch {root} {
   utl::error FLW 953 "No register branch of its own below [$root getName]"
 }
 
+# The partitions, by the names that clock_pre.tcl recorded
+proc partition_cells {} {
+  return [get_cells [lmap held $::partition_clock_pins {lindex $held 0}]]
+}
+
 proc partition_registers {insertion} {
   set times {}
-  foreach inst [get_cells u_cluster*] {
+  foreach inst [partition_cells] {
     dict set times [get_full_name $inst] [expr {[pin_arrival [get_pins [get_full_name $inst]/core_clk] core_clk] + $insertion}]
   }
   return $times
+}
+
+# Build the partitions' clock trunk
+# clock_pre.tcl took the four partition clock pins off core_clk before the tree. They lie
+# on the partitions' south edges at one height, 150 um apart and symmetric about the
+# core_clk port. A trunk buffer above the port drives one branch buffer midway between each
+# pair, and each of these a tap buffer below each pin, so that every pin sees the same three
+# stages and nearly the same wire. Run t9's builder trunk, with its delay buffers, reached
+# the pins at 320 to 370 ps at SS.
+proc place_clock_buffer {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 972 "No cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set site_x [expr {round($x * $::dbu - [$master getWidth] / 2.0)}]
+  set site_y [expr {round($y * $::dbu)}]
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set core_net [[$block findBTerm core_clk] getNet]
+set partition_pins {}
+foreach held $::partition_clock_pins {
+  lassign $held inst_name net_name
+  set iterm [[$block findInst $inst_name] findITerm core_clk]
+  lappend partition_pins [list {*}[pin_location $iterm] $iterm]
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+set trunk_y [expr {[lindex $partition_pins 0 1] - $::env(TRUNK_DEPTH)}]
+set trunk_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 3 0]) / 2.0}]
+set trunk [place_clock_buffer $::env(TRUNK_BUFFER) core_clk_trunk $trunk_x $trunk_y]
+[$trunk findITerm A] connect $core_net
+set trunk_net [clock_net core_clk_trunk]
+[$trunk findITerm Y] connect $trunk_net
+foreach side {west east} pair {{0 1} {2 3}} {
+  lassign $pair first second
+  set x [expr {([lindex $partition_pins $first 0] + [lindex $partition_pins $second 0]) / 2.0}]
+  set branch_buffer [place_clock_buffer $::env(TRUNK_BUFFER) core_clk_trunk_$side $x $trunk_y]
+  [$branch_buffer findITerm A] connect $trunk_net
+  set branch_net [clock_net core_clk_trunk_$side]
+  [$branch_buffer findITerm Y] connect $branch_net
+  foreach index $pair {
+    lassign [lindex $partition_pins $index] x y iterm
+    set partition [[$iterm getInst] getName]
+    set tap [place_clock_buffer $::env(TRUNK_TAP_BUFFER) ${partition}_clock_tap $x $trunk_y]
+    [$tap findITerm A] connect $branch_net
+    set tap_net [clock_net ${partition}_clock]
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+  }
+}
+estimate_parasitics -placement
+foreach entry $partition_pins {
+  set name [[[lindex $entry 2] getInst] getName]
+  puts [format "Clock: %s pin at %.1f ps on the trunk" $name [pin_arrival [get_pins $name/core_clk] core_clk]]
 }
 
 # Clock each bank SRAM with the registers
@@ -192,9 +256,9 @@ foreach held $::sram_clock_pins {
 }
 
 # Hold each partition's registers level with the top's
-# The tree builder aims each partition pin at the top mean less the insertion delay but
-# stops short. The later of the two sets the target: the register branch is delayed up
-# to the latest partition, and each earlier partition pin gets delay buffers of its own.
+# A partition's flops arrive at its pin's arrival plus the partition's mean. The later of
+# the two sets the target: the register branch is delayed up to the latest partition, and
+# each earlier partition pin gets delay buffers of its own.
 set core_port [$block findBTerm core_clk]
 set branch [register_branch [$core_port getNet]]
 set branch_name [$branch getName]
@@ -219,7 +283,7 @@ while {$target - $core_mean > $step / 2 && $added < 30} {
 }
 puts [format "Clock: core_clk registers at %.1f ps after %d delay buffers" $core_mean $added]
 
-foreach inst [get_cells u_cluster*] {
+foreach inst [partition_cells] {
   set name [get_full_name $inst]
   set pin [get_pins $name/core_clk]
   set iterm [$block findITerm $name/core_clk]
@@ -432,6 +496,66 @@ for {set round 1} {$round <= 6} {incr round} {
   set arrivals [register_arrivals]
 }
 report_port_clocks "after port balancing" $arrivals $port_pins $slow_corner $fast_corner
+
+# Level the partitions and cfg_clk with the registers on the global route
+# Placement parasitics put the top's registers 35 ps earlier than the global route did in
+# run t9, and sign-off's extraction another 32 ps later (702.5 to 734.5 ps). On a trial of
+# this trunk on run t9's placement, the global route put the east partition pins 45 ps
+# after the west ones and cfg_clk 36 ps before core_clk. So each partition pin and the
+# cfg_clk root are measured again here and get delay buffers, each about CLOCK_DELAY_STEP
+# on the global route, to the nearest step of their aims: a partition's flops
+# PARTITION_CLOCK_LEAD past the registers' mean, the allowance for the rise from global route
+# to extraction that the registers' leaves show and the trunk's long wires do not, and the
+# cfg_clk registers at the core_clk registers' mean.
+set lead $::env(PARTITION_CLOCK_LEAD)
+set step $::env(CLOCK_DELAY_STEP)
+set cfg_port [$block findBTerm cfg_clk]
+set cfg_box [$cfg_port getBBox]
+set cfg_location [list [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2.0 / $::dbu + 2.0}] \
+  [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / $::dbu}]]
+for {set round 1} {$round <= 4} {incr round} {
+  set core_mean [mean_clock_arrival core_clk $::balance_corner]
+  set short {}
+  foreach inst [partition_cells] {
+    set name [get_full_name $inst]
+    set arrival [pin_arrival [get_pins $name/core_clk] core_clk]
+    set gap [expr {$core_mean + $lead - ($arrival + $insertion)}]
+    puts [format "Clock: global route round %d, %s pin at %.1f ps, registers at %.1f ps, %+.1f ps from the top mean" \
+      $round $name $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $core_mean}]]
+    set count [expr {int(floor($gap / $step + 0.5))}]
+    if {$count > 0} {
+      lappend short [list $name $count]
+    }
+  }
+  set cfg_mean [mean_clock_arrival cfg_clk $::balance_corner]
+  set cfg_count [expr {int(floor(($core_mean - $cfg_mean) / $step + 0.5))}]
+  puts [format "Clock: global route round %d, core_clk registers at %.1f ps, cfg_clk registers at %.1f ps" \
+    $round $core_mean $cfg_mean]
+  if {([llength $short] == 0 && $cfg_count <= 0) || $round == 4} {
+    break
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach entry $short {
+    lassign $entry name count
+    set iterm [$block findITerm $name/core_clk]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/core_clk] \
+        -location [pin_location $iterm] -buffer_name ${name}_route_delay${round}_$index
+    }
+    puts "Clock: $name pin gets $count delay buffers"
+  }
+  for {set index 0} {$index < $cfg_count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [[$cfg_port getNet] getName]] \
+      -location $cfg_location -buffer_name cfg_clk_route_delay${round}_$index
+  }
+  if {$cfg_count > 0} {
+    puts "Clock: cfg_clk root gets $cfg_count delay buffers"
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # Drop the number that insert_buffer appends to each name
 # This waits until routing is done, because the router's pin access keeps the old names.

@@ -23,7 +23,6 @@ export BAND_STRIP = 20
 # Floorplan and grid
 export FOOTPRINT_TCL = $(FLOW_DIR)/npu_tile/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/npu_tile/pdn.tcl
-export POST_PDN_TCL = $(FLOW_LIB)/pdn_vias.tcl
 export BANK_PIN_CHANNEL = 20
 
 # Keep cells 5 um from the macros
@@ -37,7 +36,13 @@ export STRAP_PITCH = 10
 export M9_STRAPS_PER_PAD = 4
 export M9_PAD_PITCH = 4
 export M8_STRAP_PITCH = 10
-export M7_STRAP_WIDTH = 1.2
+# M7 straps at 0.544 um, under the deck's 0.64 um width limit (M7.W.2: run t9's 1.2 um
+# straps drew 113 markers), every 4.48 um, which keeps run t9's M7 metal share of 24%.
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_PITCH = 4.48
+# Band M5 straps of each supply every 5 um: the drop of run t9 peaked at clusters of large
+# clock buffers, where the rails reached a strap of their net only every 10 um.
+export M5_STRAP_PITCH = 5
 export BANK_STRAP_PITCH = 1.92
 export BANK_STRAP_WIDTH = 0.216
 export BANK_STRAP_CLEARANCE = 3
@@ -58,15 +63,28 @@ export TYPICAL_LIB_FILES += $(PARTITION_VIEWS)/pe_cluster_typical.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/pe_cluster.gds
 
 # Clock balancing around the tree
+# clock_pre.tcl holds the SRAMs and the partitions' clock pins back from the tree builder.
+export PRE_CTS_TCL = $(FLOW_DIR)/npu_tile/clock_pre.tcl
 export CLOCK_TCL = $(FLOW_DIR)/npu_tile/clock.tcl
-export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/pe_cluster_slow.lib
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# A BUFx4 delay buffer added 28 to 33 ps at SS on the global route of the trunk trial on run
+# t9's placement (23 ps in run t9's cfg_clk chain on placement parasitics).
+export CLOCK_DELAY_STEP = 28
+export PARTITION_CLOCK_FILE = $(PARTITION_VIEWS)/pe_cluster_slow_clock.txt
+# The partitions' trunk: its buffers stand TRUNK_DEPTH um below the partitions' edge, on the
+# band's top row.
+export TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_DEPTH = 2.97
+# The partitions' flops are aimed this far past the registers' mean on the global route,
+# for the registers' rise to sign-off's extraction (32 ps in run t9).
+export PARTITION_CLOCK_LEAD = 15
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 endif
 
 # Repair margins
 # Run t8 left 120 pins over the 320 ps slew limit at SS after routing (crossbar outputs to the
-# partitions, worst 439 ps), so repair before and after the tree aims 30% below the limit.
+# partitions, worst 439 ps), so repair at placement aims 30% below the limit.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 
@@ -74,4 +92,8 @@ export CAP_MARGIN = 10
 # Run t8 missed hold by 10 ps at FF with a margin of 10 after routing.
 ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 export HOLD_SLACK_MARGIN = 20
+# Run t9 still left 18 pins over the limit after routing, worst 425 ps on a 39-sink net of the
+# output queue that the global route's estimate had put under 224 ps; its routed wire took
+# the thin layers. From the tree on, repair aims 50% below the limit.
+export SLEW_MARGIN = 50
 endif

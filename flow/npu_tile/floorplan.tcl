@@ -31,9 +31,10 @@ puts "Floorplan: partitions placed, band from $core_y0 to [format %.2f $band_top
 
 # Place the banks in facing pairs
 # Each pair shares one pin channel, and neighbouring pairs stand back to back.
-# The grid's M5 and M7 straps (pdn.tcl) alternate VDD and VSS every half strap pitch, a quarter
-# pitch from the core's west edge. Every bank pin edge stands midway between two straps, and the
-# channel is a whole number of half pitches, so no strap or its via stack runs beside a pin column.
+# The bank lattice is half of STRAP_PITCH (4.992 um). The band's M5 straps (pdn.tcl, every
+# M5_STRAP_PITCH of 4.992 um) alternate VDD and VSS every 2.496 um from 1.248 um off the core's
+# west edge, so every bank pin edge stands midway between two straps, 1.248 um from each, and
+# the channel is a whole number of lattice steps, so no strap runs along a pin column.
 # place_macro then lifts each bank by up to 24 nm, so that its M4 pins lie on tracks.
 set banks [macros_of fakeram_256x64 8]
 set bank_width [macro_width [lindex $banks 0]]

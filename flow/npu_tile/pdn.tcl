@@ -16,9 +16,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Build the band grid
-set m5_pitch [expr {round($::env(STRAP_PITCH) / 0.096) * 0.096}]
+set m5_pitch [expr {round($::env(M5_STRAP_PITCH) / 0.096) * 0.096}]
 set m6_pitch [expr {round($::env(STRAP_PITCH) / 0.128) * 0.128}]
-set m7_pitch [expr {round($::env(STRAP_PITCH) / 0.128) * 0.128}]
+set m7_pitch [expr {round($::env(M7_STRAP_PITCH) / 0.128) * 0.128}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
