@@ -179,6 +179,8 @@ foreach entry $partition_pins {
 }
 
 # Clock each bank SRAM with the registers
+# The buffer's name holds no '/': with the gate's hierarchical name, run t9's SPEF named
+# its net u_bank0/u_ram/u_bank0/u_gate/..., which the flow's own SPEF reader did not find.
 # A bank's gate is an ICGx1, and on its own it drives the SRAM's 25 fF clock pin with a
 # 400 ps slew and 210 ps of delay. A clock buffer beside the SRAM takes that load. The
 # gate then moves up its branch to the net whose arrival takes back the rest, among the
@@ -222,7 +224,7 @@ foreach held $::sram_clock_pins {
   }
   set sram_iterm [sta::sta_to_db_pin $sram_clock]
   insert_buffer -buffer_cell $sram_buffer_cell -load_pins $sram_clock -location [pin_location $sram_iterm] \
-    -buffer_name [$gate getName]_sram_buffer
+    -buffer_name [string map {/ _} [$gate getName]]_sram_buffer
   estimate_parasitics -placement
   set late [expr {[pin_arrival $sram_clock core_clk] - $core_mean}]
   set gate_box [$gate getBBox]
