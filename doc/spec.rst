@@ -298,6 +298,46 @@ asynchronous clear. Every clock gate's enable includes its domain's reset, so
 that gated registers see clock edges during reset. What each reset does alone
 is given in *Solsona-NPU interface*, section Resets.
 
+Clock tree
+~~~~~~~~~~
+
+Every port path and every path between the band and a partition pays the
+on-chip-variation derate on the clock insertion at both its ends, and the
+flat timing and the port budgets count from the mean clock arrival of all
+registers, which the partitions' 43,152 flops set. So the tile keeps its
+insertion short and its register groups level. The tree builder clocks the
+tile's registers alone. The four partition clock pins, 150 um apart and
+symmetric about the ``core_clk`` pin, get a trunk of their own: a buffer
+above the pin, one midway between each pair of partitions and one below each
+partition pin. Delay buffers then level the tile's registers with the
+partitions' flops, and ``cfg_clk`` with ``core_clk``, first on placement
+parasitics and again on the global route.
+
+Targets at SS on sign-off's parasitics, measured by ``scripts/measure.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - tile ``core_clk`` register insertion, mean
+     - at most 650 ps
+     - run t9 put it at 734.5 ps behind a chain of 17 buffers that the tree
+       builder added to meet the partitions' views
+   * - partition flops (pin arrival plus the partition's mean register
+       arrival behind its pin, from its views) against the tile's registers
+     - within 15 ps
+     - run t9's 56 ps gap failed flat timing on the port paths
+   * - ``cfg_clk`` registers against ``core_clk`` registers
+     - within 20 ps
+     - a part of the 28 ps setup uncertainty that the paths between the two
+       clocks carry
+
+Sign-off holds each port register within 46.85 ps of its clock's mean at
+every corner and its clock slew to 60 ps at TT; the flow aims at 30 ps and
+54 ps on the global route.
+
 Test
 ~~~~
 
@@ -350,10 +390,10 @@ centre, under the boundary between ``u_cluster1`` and ``u_cluster2``. The
 ``rd_`` and ``wr_`` pins and ``core_clk`` are at the middle of the south edge,
 and the AXI4-Lite pins, ``irq``, ``cfg_clk`` and ``cfg_rst_n`` on the west
 edge. The global route of run t6 overflowed with 10 um pin channels and a
-32 um centre. Each pair's shared pin channel is now 19.968 um wide, which is
-four half pitches of the M5 and M7 straps, and every bank pin edge stands
-midway between two straps, so that no strap or its via stack runs beside a
-column of bank pins. Rows end 5 um short of every macro in x, so that the
+32 um centre. Each pair's shared pin channel is now 19.968 um wide, four
+steps of the bank lattice of 4.992 um, which is also the band's M5 strap
+pitch, and every bank pin edge stands midway between two M5 straps, so that
+no strap runs beside a column of bank pins. Rows end 5 um short of every macro in x, so that the
 139 M4 signal pins of a bank escape clear of cell pins. The banks sit 24 nm above
 the core's edge, which puts their M4 pins on tracks. Neighbouring pairs stand
 1.5 um apart, back to back, and the centre between the groups is 61.4 um

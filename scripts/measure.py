@@ -30,6 +30,11 @@ ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01
 CHANNEL_UM = 12.0
 SLVT_PCT = 32.0
+# Clock targets of the tile at the slow corner (specification, section Clock tree)
+TILE_INSERTION_PS = 650.0
+PARTITION_BALANCE_PS = 15.0
+CFG_BALANCE_PS = 20.0
+PARTITION_CLOCK_FILE = ROOT / "build" / PARTITION / "views" / f"{PARTITION}_slow_clock.txt"
 
 # Sign-off corner name and flow library list of each corner
 CORNERS = {"slow": ("SS", "WC_NLDM_LIB_FILES"), "fast": ("FF", "BC_NLDM_LIB_FILES")}
@@ -339,7 +344,41 @@ def measure_clocks(report, level, layout_odb, folder, args, work):
             report.add(level, f"clock/{clock}/{corner}", "reported", text, entry)
     report.add(level, "clock/reference", "reported",
                "sign-off holds registers on port paths within 5% of the period or 30 ps of the mean arrival (ASAP7)")
+    if level == TOP and "slow" in args.corners:
+        judge_tile_clocks(report, figures, args.partition_clock)
     return figures
+
+
+def judge_tile_clocks(report, figures, clock_file):
+    """The tile's insertion, and its registers against the partitions' flops and cfg_clk, at SS"""
+    try:
+        core = figures["core_clk"]["slow"]
+        cfg = figures["cfg_clk"]["slow"]["register"]
+        registers, blocks = core["register"], core["block"]
+    except KeyError as missing:
+        raise CannotMeasure(f"no {missing} figure of the tile's clocks at the slow corner")
+    # The register group holds the partitions' clock pins too: take them out of the mean
+    count = registers["pins"] - blocks["pins"]
+    if count <= 0:
+        raise CannotMeasure("the tile's core_clk reaches no register of its own")
+    top_mean = (registers["mean_ps"] * registers["pins"] - blocks["mean_ps"] * blocks["pins"]) / count
+    line = require_file(clock_file, "partition clock view").read_text().splitlines()
+    found = re.match(r"mean_register_clock_arrival ([0-9.]+) ps", line[0] if line else "")
+    if not found:
+        raise CannotMeasure(f"no mean register clock arrival in {clock_file}")
+    partition_flops = blocks["mean_ps"] + float(found.group(1))
+    report.judge(TOP, "clock/insertion", round(top_mean, 1), top_mean <= TILE_INSERTION_PS,
+                 f"core_clk registers of the tile at {top_mean:.1f} ps mean at SS (at most {TILE_INSERTION_PS:.0f})",
+                 TILE_INSERTION_PS)
+    gap = partition_flops - top_mean
+    report.judge(TOP, "clock/partitions", round(gap, 1), abs(gap) <= PARTITION_BALANCE_PS,
+                 f"partition flops at {partition_flops:.1f} ps ({blocks['mean_ps']:.1f} at the pins and "
+                 f"{float(found.group(1)):.1f} inside), {gap:+.1f} ps from the tile's registers "
+                 f"(within {PARTITION_BALANCE_PS:.0f})", PARTITION_BALANCE_PS)
+    gap = cfg["mean_ps"] - top_mean
+    report.judge(TOP, "clock/cfg_clk", round(gap, 1), abs(gap) <= CFG_BALANCE_PS,
+                 f"cfg_clk registers at {cfg['mean_ps']:.1f} ps, {gap:+.1f} ps from the core_clk registers "
+                 f"(within {CFG_BALANCE_PS:.0f})", CFG_BALANCE_PS)
 
 
 # Five by seven glyphs for the map's labels
@@ -535,6 +574,8 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "fast"])
     parser.add_argument("--only", nargs="+", choices=["layout", "clocks", "ir"], default=["layout", "clocks", "ir"],
                         help="groups of figures to measure (default: all)")
+    parser.add_argument("--partition-clock", type=Path, default=PARTITION_CLOCK_FILE,
+                        help="the partition's mean register clock arrival at SS (default: its views)")
     parser.add_argument("--images", type=Path, default=ROOT / "runs" / "img", help="folder for the IR maps")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "measure", help="folder for the reports")
     args = parser.parse_args()
