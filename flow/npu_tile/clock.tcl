@@ -120,7 +120,8 @@ proc partition_registers {insertion} {
 # core_clk port. A trunk buffer above the port drives one branch buffer midway between each
 # pair, and each of these a tap buffer below each pin, so that every pin sees the same three
 # stages and nearly the same wire. Run t9's builder trunk, with its delay buffers, reached
-# the pins at 320 to 370 ps at SS.
+# the pins at 320 to 370 ps at SS. No net takes the name of an instance: run t10 named
+# both core_clk_trunk, which stopped sign-off's netlist reader and left the nets unextracted.
 proc place_clock_buffer {master_name name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -153,14 +154,14 @@ set trunk_y [expr {[lindex $partition_pins 0 1] - $::env(TRUNK_DEPTH)}]
 set trunk_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 3 0]) / 2.0}]
 set trunk [place_clock_buffer $::env(TRUNK_BUFFER) core_clk_trunk $trunk_x $trunk_y]
 [$trunk findITerm A] connect $core_net
-set trunk_net [clock_net core_clk_trunk]
+set trunk_net [clock_net core_clk_trunk_net]
 [$trunk findITerm Y] connect $trunk_net
 foreach side {west east} pair {{0 1} {2 3}} {
   lassign $pair first second
   set x [expr {([lindex $partition_pins $first 0] + [lindex $partition_pins $second 0]) / 2.0}]
   set branch_buffer [place_clock_buffer $::env(TRUNK_BUFFER) core_clk_trunk_$side $x $trunk_y]
   [$branch_buffer findITerm A] connect $trunk_net
-  set branch_net [clock_net core_clk_trunk_$side]
+  set branch_net [clock_net core_clk_trunk_${side}_net]
   [$branch_buffer findITerm Y] connect $branch_net
   foreach index $pair {
     lassign [lindex $partition_pins $index] x y iterm
@@ -388,6 +389,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set moves {}
   set early [dict create]
   set early_clock [dict create]
+  set stranded_leaves [dict create]
   if {[llength $upsize] + [llength $split] == 0} {
     dict for {clock clock_leaves} $leaves {
       set taken [dict create]
@@ -432,6 +434,9 @@ for {set round 1} {$round <= 6} {incr round} {
         }
         if {$best eq ""} {
           lappend stranded $offset
+          if {![dict exists $stranded_leaves $home] || [lindex [dict get $stranded_leaves $home] 0] < $offset} {
+            dict set stranded_leaves $home [list $offset $clock]
+          }
           continue
         }
         dict incr taken $best
@@ -443,7 +448,77 @@ for {set round 1} {$round <= 6} {incr round} {
       }
     }
   }
-  if {[llength $upsize] + [llength $split] + [llength $moves] + [dict size $early] == 0} {
+
+  # Hang the stranded leaves on earlier branches
+  # A leaf whose port registers are late with no earlier leaf within reach is late as a
+  # whole: in run t10 the tree builder hung the leaves of the output queue, at x = 320 um,
+  # on a branch driven from the bank pin channel at x = 351 um across bank 4, and the global
+  # route took that branch round the bank, 80 ps late. The leaf's buffer moves to the clock
+  # net within reparent_reach whose driver's output arrives nearest its present input
+  # arrival less the lateness, if that gains at least 10 ps. Only branch nets, which drive
+  # clock buffers, with fewer than 16 loads are taken.
+  set reparent {}
+  set reparent_reach 40.0
+  set branch_nets [dict create]
+  if {[dict size $stranded_leaves] > 0} {
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_.*_(core_clk|cfg_clk)$} $name match clock] || \
+          [string match *leaf* $name]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set sinks [net_sinks $net]
+      if {[llength $sinks] >= 16} {
+        continue
+      }
+      dict lappend branch_nets $clock [list $net [point_of $driver] [pin_arrival [iterm_pin $driver] $clock]]
+    }
+    dict for {leaf_name entry} $stranded_leaves {
+      lassign $entry offset clock
+      if {![dict exists $branch_nets $clock]} {
+        continue
+      }
+      set leaf_net [$block findNet $leaf_name]
+      set leaf_driver [net_driver $leaf_net]
+      if {$leaf_driver eq "NULL"} {
+        continue
+      }
+      set leaf_input [[$leaf_driver getInst] findITerm A]
+      if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} {
+        continue
+      }
+      set parent [$leaf_input getNet]
+      set here [point_of $leaf_input]
+      set present [pin_arrival [iterm_pin $leaf_input] $clock]
+      set best ""
+      foreach entry [dict get $branch_nets $clock] {
+        lassign $entry net location arrival
+        if {$net eq $parent || [distance_between $here $location] > $reparent_reach} {
+          continue
+        }
+        set gain [expr {$present - $arrival}]
+        if {$gain < 10.0} {
+          continue
+        }
+        set error [expr {abs($gain - $offset)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+          set best_gain $gain
+          set best_distance [distance_between $here $location]
+        }
+      }
+      if {$best ne ""} {
+        lappend reparent [list $leaf_input $parent $best $offset $best_gain $best_distance]
+      }
+    }
+  }
+
+  if {[llength $upsize] + [llength $split] + [llength $moves] + [dict size $early] + [llength $reparent] == 0} {
     break
   }
 
@@ -481,6 +556,13 @@ for {set round 1} {$round <= 6} {incr round} {
     set change [split_leaf [$block findNet $net_name]]
     puts [format "Clock: %s at %.1f ps of typical slew over %.0f um, %s" $net_name $slew $span \
       [expr {$change eq "" ? "left as it is" : $change}]]
+  }
+  foreach entry $reparent {
+    lassign $entry leaf_input parent best offset gain distance
+    $leaf_input disconnect
+    $leaf_input connect $best
+    puts [format "Clock: leaf buffer %s (port registers up to %+.1f ps) moved from %s to %s, %.1f ps earlier at its input, %.1f um away" \
+      [[$leaf_input getInst] getName] $offset [$parent getName] [$best getName] $gain $distance]
   }
   foreach entry $moves {
     lassign $entry pin home offset best best_offset distance
