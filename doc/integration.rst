@@ -168,16 +168,17 @@ sign-off configuration feeds each rail at one point on each of its M9 straps
 under each pad. The tile's layout holds these straps but no pad, so your bump
 and redistribution layers must land on them.
 
-Below M8, M7 straps run over the whole tile at a 9.984 um pitch. The band has
-M5 and M6 straps at the same pitch and M1 and M2 rails, and each bank's M4
-supply rails are tied to M5 straps of both rails every 1.92 um.
+Below M8, M7 straps 0.544 um wide run over the whole tile at a 4.48 um pitch
+(run t11). The band has M5 straps every 4.992 um and M6 straps every
+9.984 um, and M1 and M2 rails, and each bank's M4 supply rails are tied to M5
+straps of both rails every 1.92 um.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - runs b3 and t8
-     - runs b4 and t9
+     - runs b5 and t11
    * - power at the peak workload, typical corner, tile
      - 194 mW (t8, estimate)
      - |fig-tile-power|
@@ -242,9 +243,14 @@ Clock insertion inside the tile at the slow corner (estimate):
      - 375.9 ps
      - |fig-partition-pin-arrival|
 
-The top's register tree is more than twice the partition's own insertion
-(323.9 ps, run b3), because the tree builder and the balancing script both
-add delay to meet the partitions' views.
+Up to run t9 the tree builder balanced the partitions' views against the
+top's registers with a chain of 17 buffers, so the top's register tree was
+more than twice the partition's own insertion. From run t10 the builder
+clocks the top's registers alone, the partition clock pins have a trunk of
+their own, and the top's registers are delayed only to the partitions' flops
+(the partition's mean register arrival behind its pin, which its views give
+in ``pe_cluster_slow_clock.txt``). The specification, section Clock tree,
+gives the targets.
 
 Resets
 ------
@@ -500,8 +506,8 @@ listed below with its figure.
    * - DRC of the tile, 240 of 1,200 windows
      - no marker beyond a stock block's
      - passed (t8)
-     - M7.W.2 (113 markers, 1.2 um M7 straps over the 0.64 um limit) and
-       M4.W.3 (805 markers at the SRAMs of the partition copies), open (t9)
+     - passed (t11); run t9 had drawn M7.W.2 (113 markers, 1.2 um M7
+       straps) and M4.W.3 (805 markers at the SRAMs of the partition copies)
    * - slew at the slow corner, tile
      - 320 ps
      - 120 pins over, worst 439 ps on crossbar outputs, and ``scan_in[0]`` to
@@ -539,40 +545,40 @@ The RTL of this release wires chains 0 to 3 through the partitions and
 declares ``tree_carry`` and ``partial`` in ``reduce_tree`` as packed arrays,
 which removes the causes of the two comparison failures. With the chains
 wired in the RTL, stitching no longer joins ``scan_in[0]`` to ``scan_in[3]``
-straight to the partitions' pins past the port buffering. No sign-off run
-has confirmed either change yet. Run t8
+straight to the partitions' pins past the port buffering. The sign-offs of runs
+b5 and t11 pass ``equiv`` and ``rtl`` with them. Run t8
 timed the scan enable's transitions in neither mode, because its shift mode
 held ``scan_en`` at 1. The closure run times them in mode ``shift`` and gives
 |fig-shift-scan-en|.
 
-The flow's own parasitics reader finds no parasitics for the nets of the
-SRAM clock buffers that the tile's clock script adds. Sign-off extracts its
-own parasitics and is not affected.
+The partitions' flops and the ``cfg_clk`` registers stand about 66 ps before
+the ``core_clk`` registers of the tile after routing (run t11), against the
+specification's 15 and 20 ps, so the paths between them carry that skew.
 
-.. |fig-partition-run| replace:: b4
-.. |fig-tile-run| replace:: t9
+.. |fig-partition-run| replace:: b5
+.. |fig-tile-run| replace:: t11
 .. |fig-vdd-feed-points| replace:: 192 (four a bump)
 .. |fig-vss-feed-points| replace:: 132 (four a bump)
 .. |fig-pad-straps| replace:: four M9 straps of 1.8 um at a 4 um pitch
-.. |fig-tile-power| replace:: 195 mW (run t9, typical corner)
-.. |fig-partition-power| replace:: 39.0 mW (run b4, typical corner)
-.. |fig-tile-ir| replace:: 2.34% on VDD and 2.23% on VSS (run t9, over the 1.9% share)
-.. |fig-partition-ir| replace:: 0.95% on VDD and 0.40% on VSS (run b4, over the 0.5% share on VDD)
-.. |fig-core-insertion| replace:: 734.5 ps mean at SS (run t9)
-.. |fig-cfg-insertion| replace:: 666.7 ps mean at SS (run t9)
-.. |fig-partition-pin-arrival| replace:: 348.9 ps mean at SS (run t9)
-.. |fig-port-register-spread| replace:: within 46.85 ps of the mean at every corner (run t9, sign-off clocks check)
+.. |fig-tile-power| replace:: 195.2 mW (run t11, typical corner)
+.. |fig-partition-power| replace:: 39.06 mW (run b5, typical corner)
+.. |fig-tile-ir| replace:: 0.97% on VDD and 1.39% on VSS (run t11, within the 1.9% share)
+.. |fig-partition-ir| replace:: 0.56% on VDD and 0.33% on VSS (run b5, over the 0.5% share on VDD)
+.. |fig-core-insertion| replace:: 571.3 ps mean at SS (run t11, sign-off's clock arrival; 609.2 ps with the late derate, scripts/measure.py)
+.. |fig-cfg-insertion| replace:: 510.7 ps mean at SS (run t11, sign-off's clock arrival; 541.9 ps with the late derate)
+.. |fig-partition-pin-arrival| replace:: 239.8 ps mean at SS with the late derate (run t11, scripts/measure.py)
+.. |fig-port-register-spread| replace:: 46.5 ps from the mean at worst, at SS (run t11, sign-off clocks check, at most 46.85 ps)
 .. |fig-chain4-flops| replace:: 1,365
 .. |fig-chain5-flops| replace:: 1,365
 .. |fig-chain6-flops| replace:: 1,364
 .. |fig-chain7-flops| replace:: 206
-.. |fig-scan-shift| replace:: every chain passes on the final netlists (runs b4 and t9)
-.. |fig-tile-setup| replace:: -0.045 ns at 29 endpoints and -0.029 ns at 16 ``wr_data`` ports (run t9, open)
-.. |fig-tile-hold| replace:: -0.001 ns at 1 endpoint (run t9, open)
-.. |fig-flat-timing| replace:: setup -0.097 ns and hold -0.030 ns (run t9, open)
-.. |fig-tile-slew| replace:: 18 pins over, worst 425 ps inside ``u_stream_out`` (run t9, open)
-.. |fig-partition-slew| replace:: none (run b4)
-.. |fig-clock-slew| replace:: within 60 ps at TT (run t9, sign-off clocks check)
-.. |fig-equiv-rtl| replace:: both pass (run t9)
-.. |fig-read-register-distance| replace:: 154.1 um, within the 240 um of DR-15 (run t9)
-.. |fig-shift-scan-en| replace:: met at SS and FF in mode shift (run t9)
+.. |fig-scan-shift| replace:: every chain passes on the final netlists (runs b5 and t11)
+.. |fig-tile-setup| replace:: -0.034 ns at 97 endpoints from ``wr_ready`` into the output queue; output setup met (run t11, open)
+.. |fig-tile-hold| replace:: +0.007 ns, met (run t11)
+.. |fig-flat-timing| replace:: setup -0.053 ns (open); hold +0.006 ns, met (run t11)
+.. |fig-tile-slew| replace:: 38 pins over, worst 407 ps on crossbar select nets (run t11, open)
+.. |fig-partition-slew| replace:: none, worst 249 ps (run b5)
+.. |fig-clock-slew| replace:: 31.0 ps at worst at TT (run t11, sign-off clocks check)
+.. |fig-equiv-rtl| replace:: both pass (runs b5 and t11)
+.. |fig-read-register-distance| replace:: 154.1 um, within the 240 um of DR-15 (run t11)
+.. |fig-shift-scan-en| replace:: met at SS and FF in mode shift (run t11)

@@ -427,16 +427,19 @@ and the tile at its bumps. At run b3's 38.7 mW the partition draws
      - 0.4 mV
      - 8 uA through 46 ohm
    * - M5 straps
-     - 0.12 um, each supply every 9.984 um
+     - 0.12 um, each supply every 4.992 um (run b5; 9.984 um up to run b4)
      - 0.1 mV
-     - 31 uA/um on 3.9 ohm/um between M6 straps 2.56 um apart
+     - 16 uA/um on 3.9 ohm/um between M6 straps 2.56 um apart; the rails
+       then reach a strap within 2.5 um, also where the next strap stops at
+       an SRAM halo
    * - V5 to the M6 pins
      - every crossing
      - 0.5 mV
      - 80 uA a crossing
    * - SRAM ties
      - M5 straps of 0.216 um, each supply every 1.92 um over every SRAM,
-       joined to its M4 rails and to every M6 strap
+       joined to its M4 rails by one row of bar cuts with a 0.072 um M4
+       shape (M4.W.3 forbids the rails' 0.096 um) and to every M6 strap
      - 2.0 mV
      - 0.65 mV for each mW of a lane list SRAM (the smallest, 14.63 x 6 um),
        measured at the floorplan with the SRAMs' power alone
@@ -467,10 +470,15 @@ pitch costs almost no routing. The tile joins the M6 pins from its M7 straps.
      - 2 mV
      - 31 uA/um on 0.22 ohm/um, up to 25 um from an M9 column of its net
    * - M7
-     - 1.2 um, each supply every 9.984 um (above the 0.64 um width limit of
-       M7, which sign-off's DRC reports in run t9)
+     - 0.544 um, each supply every 4.48 um, under the 0.64 um width limit
+       (run t9's 1.2 um every 9.984 um broke it); the same 24% of M7
      - 1 mV
      - 10 um between M8 straps of its net
+   * - band M5 and M6
+     - M5 0.12 um, each supply every 4.992 um (run t11; 9.984 um up to
+       run t9); M6 0.288 um every 9.984 um
+     - 1 mV
+     - the band's rails reach a strap of their net within 2.5 um
    * - vias and the partitions' M6 pins
      - every crossing, V6 with a 0.34 um by 0.08 um cut pitch
      - 2 mV
@@ -485,12 +493,14 @@ The widths of M8 and M9 stay below 1.805 um, where the LEF asks for two cuts
 in every via, and below the 2 um width limit. M8 and M9 carry only power. A
 check at the floorplan, with the four partitions at 38.7 mW, the banks at
 3 mW and the band's logic left out, gave 7.05 mV (1.01%) on VDD and 9.09 mV
-(1.30%) on VSS. Sign-off of run t9 gave 2.34% on VDD and 2.23% on VSS, at the
-band's centre near the south edge, where the band's own M5 and M6 straps,
-every 10 um, and the 40 um to the nearest VSS bump row set the drop. The
-partition's sign-off in run b4 gave 0.95% on VDD and 0.40% on VSS, the VDD
-peak at row ends whose M5 strap stops at an SRAM halo. Both stay above
-their shares.
+(1.30%) on VSS. Sign-off of run t9 gave 2.34% on VDD and 2.23% on VSS, peaking
+at clusters of large clock buffers in the band's centre, whose rails reached
+a band M5 strap of their net only every 10 um. Run t11, with band M5 straps
+every 4.992 um and the shorter clock tree, gave 0.97% on VDD and 1.39% on
+VSS, within the tile's share. The partition's sign-off in run b5 gave 0.56%
+on VDD and 0.33% on VSS, the VDD peak at a clock leaf buffer beside an SRAM
+halo, whose rails reach their M5 strap from one side, still above its share
+(run b4: 0.95% and 0.40%).
 
 First synthesis and the choice of COLS
 --------------------------------------

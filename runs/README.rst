@@ -220,3 +220,36 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 30,150 / 37,732 standard cells in the final layout
      - 72.2% placed
      - :doc:`npu_tile_backend_3`
+   * - b5
+     - pe_cluster
+     - GDS and views, full sign-off (OPEN: ir, VDD 0.56%)
+     - +0.015 (func SS, sign-off)
+     - 0.000
+     - +0.040 (SS), +0.013 (FF)
+     - 0
+     - 0 router, DRC and LVS pass, no even-multiple M4 shape in the GDS
+     - 57,352 / 71,565 standard cells in the final layout
+     - 55.76% placed, 63.86% final
+     - :doc:`pe_cluster_backend_5`
+   * - t10
+     - npu_tile
+     - GDS and views; sign-off stopped: trunk nets named as their buffers went unextracted
+     - not judged
+     - not judged
+     - -0.075 (SS, unextracted trunk)
+     - 0
+     - 0 router
+     - 30,150 synthesized
+     - not measured
+     - :doc:`npu_tile_backend_4`
+   * - t11
+     - npu_tile
+     - GDS and views, full sign-off (OPEN: slack, electrical, levels)
+     - -0.034 (func SS, sign-off); flat -0.053
+     - -0.617 (sign-off)
+     - +0.007 (FF, sign-off); flat +0.006
+     - 0
+     - 0 router, DRC and LVS pass
+     - 30,150 / 38,519 standard cells in the final layout
+     - 73.0% final
+     - :doc:`npu_tile_backend_4`
