@@ -106,7 +106,40 @@ The first full ``signoff run`` of the routed tile ended ``SIGNOFF FAIL`` only
 because ``ir`` and ``drc`` now passed under their pending rows and because the
 recorded figures had moved (cell area 5,163 against 4,966 um2, wire
 454,118 against 442,343 um). The two rows were removed and the run repeated
-with ``--record``.
+with ``--record``:
+
+::
+
+   SIGNOFF OPEN npu_tile (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The scan shift simulation passes on all 8 chains, ``scripts/xcheck.py`` and
+both floorplan checks pass. ``scripts/flat_timing.py`` fails setup only:
+
+::
+
+   flat_timing: func   slow       -0.053     -3.300      205     0.006     0.000        0             0
+   flat_timing: func   fast        0.186      0.000        0     0.007     0.000        0             0
+   flat_timing: shift  slow        0.852      0.000        0     0.006     0.000        0             0
+   flat_timing: shift  fast        0.897      0.000        0     0.007     0.000        0             0
+
+``scripts/measure.py`` on sign-off's parasitics (late-derated arrivals):
+
+::
+
+   measure: npu_tile clock/insertion: met, core_clk registers of the tile at 609.2 ps mean at SS (at most 650)
+   measure: npu_tile clock/partitions: MISSED, partition flops at 543.1 ps (239.8 at the pins and 303.3 inside), -66.1 ps from the tile's registers (within 15)
+   measure: npu_tile clock/cfg_clk: MISSED, cfg_clk registers at 541.9 ps, -67.3 ps from the core_clk registers (within 20)
+
+On the global route the flow had the partitions 11 to 42 ps past the
+registers and ``cfg_clk`` 12 ps before them. After routing the trunk pins
+came out 40 to 60 ps earlier than on the global route, and ``cfg_clk``, whose
+root carries a chain of 17 stacked delay buffers, about 55 ps earlier, while
+the registers' mean barely moved (578.1 ps on the global route, 571.3 ps in
+sign-off without derate). The global route's parasitics give each net between
+stacked buffers at least a routing cell of wire, and the trunk's long nets
+detours that the router did not take, so levelling on them overshoots. The
+same three figures on run t9's sign-off data were 734.9 ps, -57.1 ps and
+-68.2 ps (the new targets' seen failure).
 
 .. list-table::
    :header-rows: 1
