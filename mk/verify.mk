@@ -67,30 +67,67 @@ xcheck:
 # =============================================================================
 #
 # Rebuilds both levels to GDS and their views, runs the sign-off command at each level,
-# then the project's own checks. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did.
+# then the project's own checks. The flow's stages run one at a time, since two runs of
+# flow/stage.py on one level would share its build folder. Checks that need only a finished
+# level run beside the next flow stage: the partition's sign-off, scan flush and floorplan
+# check and the four-state check beside the tile's flow, the tile's beside its own sign-off,
+# and flat timing beside the measurements, which both read the sign-offs' parasitics.
+# Every check runs even when an earlier one fails; each writes its exit code and log to
+# build/signoff-steps, and the target fails at the end if any check did or left no code.
+# SIGNOFF_FLAGS passes flags to both sign-off runs, for example --release.
 
+SIGNOFF_FLAGS ?=
+# The partition's sign-off shares the machine with the tile's flow (12 threads); the tile's has it alone
+SIGNOFF_JOBS_pe_cluster ?= 3
+SIGNOFF_JOBS_npu_tile ?= 10
 PE_RESULTS = build/pe_cluster/results/asap7/pe_cluster/base
 PE_REPORTS = build/pe_cluster/reports/asap7/pe_cluster/base
 TILE_RESULTS = build/npu_tile/results/asap7/npu_tile/base
 TILE_REPORTS = build/npu_tile/reports/asap7/npu_tile/base
-SIGNOFF_STEPS = \
-  "signoff run signoff/pe_cluster.toml -j $(JOBS)" \
-  "signoff run signoff/npu_tile.toml -j $(JOBS)" \
-  "$(PYTHON) scripts/scan_shift.py --netlist $(PE_RESULTS)/6_final.v --chains $(PE_REPORTS)/scan_chains.txt --work build/scan/pe_cluster" \
-  "$(PYTHON) scripts/scan_shift.py --netlist $(TILE_RESULTS)/6_final.v --chains $(TILE_REPORTS)/scan_chains.txt --block $(PE_RESULTS)/6_final.v $(PE_REPORTS)/scan_chains.txt --work build/scan/npu_tile" \
-  "$(PYTHON) scripts/xcheck.py" \
-  "$(PYTHON) scripts/flat_timing.py" \
-  "$(PYTHON) scripts/measure.py" \
-  "$(PYTHON) scripts/check_floorplan.py pe_cluster" \
-  "$(PYTHON) scripts/check_floorplan.py npu_tile"
+STEP_DIR = build/signoff-steps
+
+SIGNOFF_CMD_signoff-pe_cluster = signoff run signoff/pe_cluster.toml -j $(SIGNOFF_JOBS_pe_cluster) $(SIGNOFF_FLAGS)
+SIGNOFF_CMD_signoff-npu_tile = signoff run signoff/npu_tile.toml -j $(SIGNOFF_JOBS_npu_tile) $(SIGNOFF_FLAGS)
+SIGNOFF_CMD_scan-pe_cluster = $(PYTHON) scripts/scan_shift.py --netlist $(PE_RESULTS)/6_final.v \
+  --chains $(PE_REPORTS)/scan_chains.txt --work build/scan/pe_cluster
+SIGNOFF_CMD_scan-npu_tile = $(PYTHON) scripts/scan_shift.py --netlist $(TILE_RESULTS)/6_final.v \
+  --chains $(TILE_REPORTS)/scan_chains.txt --block $(PE_RESULTS)/6_final.v $(PE_REPORTS)/scan_chains.txt \
+  --work build/scan/npu_tile
+SIGNOFF_CMD_xcheck = $(PYTHON) scripts/xcheck.py
+SIGNOFF_CMD_flat-timing = $(PYTHON) scripts/flat_timing.py
+SIGNOFF_CMD_measure = $(PYTHON) scripts/measure.py
+SIGNOFF_CMD_floorplan-pe_cluster = $(PYTHON) scripts/check_floorplan.py pe_cluster
+SIGNOFF_CMD_floorplan-npu_tile = $(PYTHON) scripts/check_floorplan.py npu_tile
+
+SIGNOFF_PHASE1 = signoff-pe_cluster scan-pe_cluster floorplan-pe_cluster xcheck
+SIGNOFF_PHASE2 = signoff-npu_tile scan-npu_tile floorplan-npu_tile
+SIGNOFF_PHASE3 = flat-timing measure
+SIGNOFF_CHECKS = $(SIGNOFF_PHASE1) $(SIGNOFF_PHASE2) $(SIGNOFF_PHASE3)
+
+# One check: its output goes to the terminal and to its log, its exit code to its .rc file
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_CHECKS))
+$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%:
+	@mkdir -p $(STEP_DIR); rm -f $(STEP_DIR)/$*.rc; echo "signoff: $*: $(SIGNOFF_CMD_$*)"; \
+	{ $(SIGNOFF_CMD_$*); echo $$? > $(STEP_DIR)/$*.rc; } 2>&1 | tee $(STEP_DIR)/$*.log
+
+# The tile's flow alone, once the partition's views are built
+.PHONY: signoff-flow-npu_tile
+signoff-flow-npu_tile:
+	$(STAGE) npu_tile views $(call FLOW_SETTINGS,npu_tile)
 
 .PHONY: signoff
-signoff: views-pe_cluster views-npu_tile
+signoff:
+	@rm -rf $(STEP_DIR)
+	$(MAKE) abstract-pe_cluster
+	$(MAKE) views-pe_cluster
+	$(MAKE) -k -j 5 signoff-flow-npu_tile $(addprefix signoff-step-,$(SIGNOFF_PHASE1))
+	$(MAKE) -k -j 3 $(addprefix signoff-step-,$(SIGNOFF_PHASE2))
+	$(MAKE) -k -j 2 $(addprefix signoff-step-,$(SIGNOFF_PHASE3))
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  sh -c "$$step" || failed="$$failed\n  $$step"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  rc=$$(cat $(STEP_DIR)/$$check.rc 2>/dev/null || echo none); \
+	  echo "signoff: $$check: exit code $$rc"; \
+	  [ "$$rc" = 0 ] || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; \
-	echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed checks:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
