@@ -131,11 +131,16 @@ NumPy.
     make views             # both levels to GDS, with LEF, Liberty by corner, netlist, SPEF and SDC by mode
     make signoff           # both levels from scratch, signoff at each, and the own checks below
 
-`make signoff` runs `signoff run` at both levels, then `scripts/scan_shift.py`
-at each level, `scripts/xcheck.py`, `scripts/flat_timing.py`,
-`scripts/measure.py` and `scripts/check_floorplan.py` at each level, and
-fails at the end if any step failed. It takes about four hours at 12
-threads.
+`make signoff` builds the partition to its views, then the tile, one flow
+stage at a time, and runs `signoff run` at both levels,
+`scripts/scan_shift.py` and `scripts/check_floorplan.py` at each level,
+`scripts/xcheck.py`, `scripts/flat_timing.py` and `scripts/measure.py`. A
+level's checks run beside the next flow stage: the partition's beside the
+tile's flow, the tile's beside its sign-off, flat timing beside the
+measurements. Each check writes its exit code and log to
+`build/signoff-steps`, every check runs even when another fails, and the
+target fails at the end if any did. `make signoff SIGNOFF_FLAGS=--release`
+runs both sign-offs with the release bars.
 
 `make -j 3 ci` compares the locked limits, runs `signoff` (design, bench,
 coverage, mutants) at both levels, runs the partition's flow through global
