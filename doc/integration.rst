@@ -8,11 +8,10 @@ two clocks, two resets, the fabric streams, the AXI4-Lite port and the scan
 pins, and feed its supply from the package bumps.
 
 Both levels sign off: partition run |fig-partition-run| and tile run
-|fig-tile-run| end SIGNOFF PASS, each from a sign-off run of its own made
-stage by stage from the committed flow. Release 1.0 is not made, because two
-of the specification's clock-spread targets are missed (see Known limits) and
-no single ``make signoff`` from a clean checkout has been run. Every figure
-below names the run that made it.
+|fig-tile-run| end SIGNOFF PASS with the release bars, from one ``make
+signoff`` of release 1.0 on a new checkout. They repeat runs b6 and t14
+figure for figure. Two of the specification's clock-spread targets are
+missed (see Known limits). Every figure below names the run that made it.
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
 views with a 10% derate, and the tile's figures rest on the partition's
@@ -479,8 +478,8 @@ ofmap is undefined. Software must wait for ``LOAD_BUSY`` = 0 after a register
 reset before it starts a layer. No testbench run covers this case, because
 the ``cfg_reset`` run loads the global buffer.
 
-Neither level is signed off. Each open item of the sign-off configuration is
-listed below with its figure.
+The items that the first full pass (runs b3 and t8) left open are listed
+below with their figures then and in the closure runs. Each is closed.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +557,8 @@ t12's clock trees), against the specification's 15 and 20 ps, so the
 paths between them carry that skew. Sign-off and the flat timing pass with
 it.
 
-.. |fig-partition-run| replace:: b6
-.. |fig-tile-run| replace:: t14
+.. |fig-partition-run| replace:: b7
+.. |fig-tile-run| replace:: t15
 .. |fig-vdd-feed-points| replace:: 192 (four a bump)
 .. |fig-vss-feed-points| replace:: 132 (four a bump)
 .. |fig-pad-straps| replace:: four M9 straps of 1.8 um at a 4 um pitch

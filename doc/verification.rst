@@ -328,6 +328,68 @@ of a single output can pass unseen. A datapath fault touches many outputs and
 shows. The ``edge_small`` case (step 1) and ``phase_a`` (step about 1,000)
 resolve single products.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check of release 1.0 (runs b7 and t15) lists four
+survivors at the tile and five at the partition. Each was applied by hand to
+a copy of the RTL, with the RTL assertions removed as the check removes them,
+and all 12 bench runs passed on every one. None was killed, and no test was
+added. Eight change nothing that the specification defines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - why no run sees it
+   * - tile, ``reduce_tree`` line 251
+     - ``product_valid`` stays 1 out of reset
+     - only the channel-0 bytes of ``reduce_data`` change in idle cycles,
+       and a write request always follows a real channel-1 cycle
+   * - tile, ``axil_regs`` line 126
+     - read address taken when ``read_ready`` is low
+     - AXI4-Lite holds ``araddr`` until the handshake, so the address
+       sampled one cycle early is the same
+   * - tile, ``column_fold`` line 84
+     - ``next_tag`` not cleared by reset
+     - it is read only once a done bit is set, and the first ``win_clear``
+       of every layer clears it
+   * - partition, ``sram_256x32`` line 12
+     - correction store written on every cycle
+     - each fold read also writes the old word back, and the lanes rewrite
+       that address before its done bit allows another read
+   * - partition, ``pe`` line 72
+     - one weight shadow not cleared by reset
+     - the prime at the start of every layer rewrites every shadow group
+   * - partition, ``pe`` line 211
+     - partial sums of one PE not cleared by reset
+     - the first MAC cycles of every step restart both sums
+   * - partition, ``outlier_lane`` line 152
+     - one byte of lane slot 3 takes the ifmap bus during a clear
+     - the bus is zero in every cycle without a word, and no word reaches a
+       partition in a clear cycle
+   * - partition, ``outlier_lane`` line 151
+     - one byte of slot 3 keeps its value through reset
+     - every ``win_clear`` clears slot 3 before a lane reads it
+
+The ninth, at the tile (``outlier_lane`` line 177, ``next_known`` without
+its list-end term), changes only timing: the lane sends its pair end one
+cycle later when its list runs out, and layers take 2 to 10 cycles more
+(``chain_first`` 1,954 against 1,964 cycles). The specification gives no
+exact cycle count, and the bench checks only the throughput floor and
+``LAYER_CYCLES`` against its own count, so it stays a listed miss.
+
+Further weaknesses seen while checking these survivors:
+
+* Assertions in the RTL kill no mutant, because the check removes them.
+  ``reduce_tree``'s column-copy assertion catches the line 251 mutant.
+* The ``phases`` run fails on a timing change alone. With the line 177
+  mutant in all eight lanes it failed on its same-phase check while every
+  ofmap word was right.
+* The partition's mutant score, 90% against the 85% bar, is three survivors
+  of 30, so one more survivor in the draw would fail it.
+
 Four-state check
 ----------------
 

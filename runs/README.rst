@@ -297,3 +297,47 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 30,150 / 37,808 standard cells in the final layout
      - 72.9% final
      - :doc:`npu_tile_backend_7`
+   * - b7
+     - pe_cluster
+     - release run from a new checkout (``make signoff``), GDS and views, sign-off with the release bars: SIGNOFF PASS
+     - +0.017 (func SS, sign-off)
+     - 0.000
+     - +0.041 (SS), +0.013 (FF)
+     - 0
+     - 0 router, DRC and LVS pass; static drop 0.24% VDD, 0.33% VSS
+     - 57,352 / 71,562 standard cells in the final layout
+     - 63.86% final
+     - :doc:`release_1`
+   * - t15
+     - npu_tile
+     - release run from a new checkout (``make signoff``), ``eco`` stage, GDS and views, sign-off with the release bars: SIGNOFF PASS
+     - +0.007 (func SS, sign-off); flat +0.007
+     - 0 (sign-off)
+     - +0.012 (FF, sign-off); flat +0.005
+     - 0
+     - 0 router, DRC and LVS pass
+     - 30,150 / 37,808 standard cells in the final layout
+     - 72.9% final
+     - :doc:`release_1`
+   * - t16
+     - npu_tile
+     - trial, clock tree stage with the trunk row 15 um under the partitions (8 threads, not routed)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 30,150 synthesized
+     - not measured
+     - :doc:`npu_tile_trunk_trial`
+   * - t17
+     - npu_tile
+     - trial, clock tree stage with one trunk buffer for each half of the trunk (8 threads, not routed)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 30,150 synthesized
+     - not measured
+     - :doc:`npu_tile_trunk_trial`
