@@ -71,11 +71,39 @@ trunk buffers side by side above the ``core_clk`` pin, each driving one
 branch buffer, so that the router sees two equal two-pin nets of 150 um. It
 ran the clock tree stage only, at 8 threads, on run t16's placement. The
 western pins still arrive 32 ps after the eastern ones on its global route.
-A global route of its clock tree database without the constraints loaded
-gives the western root net 45.0 um of M2 and 52.4 um of M4 in its guides,
-the eastern 7.4 um of M2 and 61.6 um of M4, so the router still treats the
-two halves differently.
+A global route of each clock tree database by a script of its own (the
+flow's constraints and layer settings, clock nets on M4 to M7) gave these
+guide lengths for the trunk's root nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M2
+     - M4
+     - M6
+   * - t15 ``core_clk_trunk_net``
+     - 99.2 um
+     - 188.1 um
+     - 33.1 um
+   * - t17 ``core_clk_trunk_west_root_net``
+     - 1.1 um
+     - 43.9 um
+     - 115.1 um
+   * - t17 ``core_clk_trunk_east_root_net``
+     - 54.2 um
+     - 104.3 um
+     - 0 um
+
+The root nets get M2 guides although the clock nets' layers start at M4,
+while the branch nets below them keep to M4 and M6 (1.7 um of M2 at their
+pins). Which half gets the slow layers changes from one global route to the
+next: in t17 the clock tree stage's own route made the western pins late,
+this second route the eastern root net. The layers of the trunk are left to
+the router's order and congestion, and neither the row nor the net's shape
+decide them.
 
 Neither trial was routed, and neither change is in the flow. The next
-attempt is to route the trunk nets on M6 by script ahead of global routing,
-then take the aims of the partitions and ``cfg_clk`` again.
+attempt is to route the trunk's root and branch nets on M6 by script ahead of
+global routing, with their wires fixed, and then to take the aims of the
+partitions and ``cfg_clk`` again.
