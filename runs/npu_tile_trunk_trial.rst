@@ -101,7 +101,7 @@ pins). Which half gets the slow layers changes from one global route to the
 next: in t17 the clock tree stage's own route made the western pins late,
 this second route the eastern root net. The layers of the trunk are left to
 the router's order and congestion, and neither the row nor the net's shape
-decide them.
+decides them.
 
 Neither trial was routed, and neither change is in the flow. The next
 attempt is to route the trunk's root and branch nets on M6 by script ahead of
