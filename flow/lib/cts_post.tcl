@@ -26,10 +26,22 @@ if {[info exists ::env(CLOCK_TCL)]} {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# Order the scan chains on the tree
+if {[info exists ::env(SCAN_ORDER_TCL)]} {
+  source $::env(SCAN_ORDER_TCL)
+}
+
+# Add the flow's own hold budgets
+# They are harder than sign-off's and reach the later stages through the stage's written SDC.
+if {[info exists ::env(HOLD_BUDGET_SDC)]} {
+  read_sdc $::env(HOLD_BUDGET_SDC)
+}
 estimate_parasitics -placement
 report_tree "before repair"
 
 # Repair setup and hold at both corners
+source $::env(FLOW_LIB)/delay_cells.tcl
 repair_timing_helper
 detailed_placement
 global_connect

@@ -5,3 +5,6 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
   puts "Route: $layer adjusted by $share"
 }
+
+# Free the hold delay cells
+source $::env(FLOW_LIB)/delay_cells.tcl

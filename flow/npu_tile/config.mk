@@ -76,24 +76,22 @@ export PARTITION_CLOCK_FILE = $(PARTITION_VIEWS)/pe_cluster_slow_clock.txt
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 export TRUNK_DEPTH = 2.97
-# Each tree's change from this stage's placement parasitics to sign-off's extraction, which the
-# tree's aims allow for (scripts/measure.py at SS against this stage's log). Run t15: the top's
-# registers 464.9 -> 515.3 ps and cfg_clk 545.5 -> 542.0 ps. The partitions' pins read 226.3 ps
-# here and 260.5 ps (231.5 to 291.1) extracted in run t15, whose trunk had M2 and M4 on one
-# half; on M6 throughout, the trunk is taken to rise as run t15's M6 half did, about 9 ps.
-# The eco stage levels all three on the extracted wires (eco_edits.tcl), so these aims only
-# bring the trees near each other.
-export REGISTER_CLOCK_RISE = 50
-export PARTITION_CLOCK_RISE = 9
+# Each tree's change from this stage's placement parasitics to the extracted wires, which the
+# tree's aims allow for. Run t18, whose trunk is the M6 spine: the top's registers 489.0 ->
+# 549.2 ps, the partitions' flops 529.7 -> 505.0 ps, and cfg_clk 545.5 -> 570.5 ps with one
+# delay buffer (about 28 ps) added on the global route. The eco stage levels all three on the
+# extracted wires (eco_edits.tcl), so these aims only bring the trees near each other.
+export REGISTER_CLOCK_RISE = 60
+export PARTITION_CLOCK_RISE = -25
 export CFG_CLOCK_RISE = -4
 # The cfg_clk registers are aimed this far past the registers' mean on the global route: from
-# global route to extraction in run t15 the registers rose 11.5 ps and cfg_clk fell 23.2 ps.
+# global route to extraction in run t18 the registers fell 4.2 ps and cfg_clk 20.3 ps.
 # The partitions are not levelled on the global route: the global router's estimate of the
 # trunk is not the trunk that the detailed router builds, since the trunk's guides are
 # replaced after the global route (route_spine.tcl). The eco stage levels them.
 export ROUTE_LEVEL_PARTITIONS = 0
 export PARTITION_CLOCK_LEAD = 31
-export CFG_CLOCK_LEAD = 35
+export CFG_CLOCK_LEAD = 16
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 endif
 
@@ -110,7 +108,7 @@ export ECO_EDITS_TCL = $(FLOW_DIR)/npu_tile/eco_edits.tcl
 # In run t11's routed tile, 636 signal nets had more than 16 sinks and 364 more than 20.
 export REPAIR_MAX_FANOUT = 16
 export PRE_RESIZE_TCL = $(FLOW_DIR)/npu_tile/fanout.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/npu_tile/fanout.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/npu_tile/global_route_pre.tcl
 
 # Guides of the clock spines (route_spine.tcl, clock_spine.tcl)
 # The global router gave the trunk's root net 81.5 um of M2 guides in run t15, although the clock
@@ -123,10 +121,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/npu_tile/route_spine.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 
-# Hold margin from the tree on
-# Run t8 missed hold by 10 ps at FF with a margin of 10 after routing.
+# Hold margin, scan order and delay cells from the tree on
+# Run t8 missed hold by 10 ps at FF with a margin of 10 after routing. The chains are ordered
+# again on the built tree and hold repair may use the kit's delay cells, as in the partition.
 ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 export HOLD_SLACK_MARGIN = 20
+export SCAN_ORDER_TCL = $(FLOW_LIB)/scan_order.tcl
+export SCAN_ARRIVAL_BAND = 2
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Setup margin and share of endpoints from the tree on
 # Run t11's flow ended at -20.4 ps of setup at SS, its repair stuck on one partition scan
 # input, and sign-off read -34.4 ps at 97 endpoints from wr_ready that the flow's repair of

@@ -56,9 +56,17 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/grt_layers.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2
 
-# Hold margin from the tree on
-# Run b3 ended at +3.8 ps of fast-corner hold after routing with a margin of 10, and flat
-# timing takes 4 to 6 ps more from a partition's paths, so the margin is 20.
+# Scan order and hold repair from the tree on
+# The chains are ordered again on the built tree, leaf by leaf from the latest clock arrival to the
+# earliest, so that few scan hops need hold delay. Hold repair may use the kit's delay cells.
+# Paths inside the partition and scan hops lost at most 0.05 ps of hold in flat timing of
+# release 1.1 (run b7 in run t19) and routing took 6.7 ps from the global route's margin in
+# run b7, so the margin is 10 ps. The crossbar inputs lost 6.0 ps and get a harder budget in
+# the flow's own SDC (hold_budgets.sdc).
 ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
-export HOLD_SLACK_MARGIN = 20
+export SCAN_ORDER_TCL = $(FLOW_LIB)/scan_order.tcl
+export SCAN_ARRIVAL_BAND = 2
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 10
+export HOLD_BUDGET_SDC = $(FLOW_DIR)/pe_cluster/hold_budgets.sdc
 endif
