@@ -354,7 +354,7 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - :doc:`npu_tile_spine`
    * - t19
      - npu_tile
-     - release run (``make signoff``, clean working tree at ``461c8c3``, build folder of run t18): t18 with the spine cells' supplies tied, from the clock tree stage; sign-off with the release bars: SIGNOFF PASS
+     - release run (``make signoff``, clean working tree at ``bde59a6``, build folder of run t18; ``461c8c3``, which adds only run t18's figures to ``runs/signoff.csv``, landed before the tile's sign-off): t18 with the spine cells' supplies tied, from the clock tree stage; sign-off with the release bars: SIGNOFF PASS
      - +0.005 (func SS, sign-off); flat +0.005
      - 0 (sign-off)
      - +0.015 (FF, sign-off); flat +0.001

@@ -35,7 +35,7 @@ specification (section RTL freeze) lists each one since, the latest being
 the wiring of the partitions' scan chains and the packed arrays of
 `reduce_tree` (commit `e72fa46`).
 
-The figures below come from the release run at commit `461c8c3` (runs b7 and
+The figures below come from the release run started at commit `bde59a6` (runs b7 and
 t19) unless the run column names another run.
 
 | target | limit | measured | run | state |
