@@ -386,7 +386,9 @@ chains 0 to 3 from ``scan_in[3:0]`` through the four partitions to
 ``scan_out[3:0]``, and ``scan_en`` and ``test_mode`` straight to every
 partition. The flow stitches the partitions' own chains and chains 4 to 7
 after global placement, checks the links through the partitions, and adds a
-buffer at each ``scan_out`` port. The final netlist is therefore the
+buffer at each ``scan_out`` port. The clock tree stage orders each of these
+chains again on the built tree (``flow/lib/scan_order.tcl``) and writes the
+chain reports anew. The final netlist is therefore the
 reference for chain order, and the chain report of the tile's flow gives each
 chain's flops in order. The scan shift simulation passed all 8 chains of run
 t8 and all 4 partition chains of run b3. On the closure run it gives

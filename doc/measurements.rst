@@ -62,9 +62,9 @@ that could not run. ``--partition-netlist``, ``--top-netlist``,
 in a parasitics path stands for ``SS`` or ``FF``). ``--jobs`` sets how many
 sessions run at once and ``--timeout`` the seconds allowed for each.
 
-Hold inside the partition can read a few picoseconds worse flat than in the
-partition's own run, which the 6 ps hold margin of the specification (Sizes
-and margins) is kept for. Note that ``at_mean_arrival`` counts every register
+Hold inside the partition reads within 0.05 ps of the partition's own run
+flat, and the crossbar inputs up to 6.0 ps worse, which the partition's hold
+margin of the specification (Sizes and margins) is kept for. Note that ``at_mean_arrival`` counts every register
 of the flat design, the partitions' included, so the tile's port budgets can
 move slightly against the top's own sign-off run.
 

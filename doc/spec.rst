@@ -340,9 +340,9 @@ along the chain's row and an M7 hop up to the root buffer.
 Delay buffers at the head of the register branch and at the ``cfg_clk`` pin
 then bring the tile's registers and ``cfg_clk`` near the partitions' flops on
 placement parasitics, each aim allowing for its tree's rise to extraction
-that run t15 measured (registers +50 ps, ``cfg_clk`` -4 ps; +9 ps is taken for the
-partitions' flops on the M6 trunk from run t15's M6 half), and ``cfg_clk`` is aimed again on the
-global route. The partitions are not levelled on the global route, whose
+that run t18 measured with the M6 spine (registers +60 ps, partitions' flops
+-25 ps, ``cfg_clk`` -4 ps), and ``cfg_clk`` is aimed again on the global
+route, 16 ps past the registers. The partitions are not levelled on the global route, whose
 estimate of the trunk is not the spine that is built.
 
 The ``eco`` stage levels the three groups on the extracted wires of the
@@ -397,7 +397,11 @@ b3). On ``npu_tile``, chain ``k`` (0 to 3) passes chain ``k`` of
 hold the top's ``core_clk`` registers and chain 7 its ``cfg_clk`` registers.
 The flow stitches every chain inside a level after global placement, and at
 the top it checks the links through the partitions and leaves them as the
-RTL wires them.
+RTL wires them. Once the clock tree is built, each chain keeps its flops
+and ports and is ordered again leaf by leaf, from the leaf with the latest
+clock arrival at FF to the earliest, so that most hops stay on one leaf and
+a hop between leaves never reaches a capture flop clocked more than 2 ps
+after its launch flop, and hold repair puts few cells on the chains.
 Every PE, lane and global-buffer bank has its own clock gate, and
 ``test_mode`` forces every gate open.
 
@@ -726,10 +730,18 @@ Sizes and margins
      - 1,024 of 2,048 words
      - 512 ifmap and 512 ofmap words for the reference layer
    * - partition hold margin
-     - 6 ps
-     - kept for flat timing across both levels. Run b3 ended at 3.8 ps at the
-       fast corner, so the partition flow repairs hold with 20 ps of margin
-       from the clock tree on
+     - 15 ps in the flow from the clock tree on, crossbar inputs 21 ps
+     - the largest hold loss of a partition path in flat timing against the
+       partition alone is 6.0 ps, on the crossbar inputs of ``u_cluster0``
+       (release 1.1, run b7 in run t19, FF). Paths inside the partition and
+       scan hops lose at most 0.05 ps, because the trunk's derate is removed
+       as common path for every path that splits below the partition's clock
+       pin. Routing took 6.7 ps (run b7) and 7.6 ps (run b8 at a 10 ps
+       margin) from the global route's slack, so the margin is 15 ps, and the
+       flow's own constraints give the crossbar inputs 6 ps more. The column
+       outputs lose up to 64.8 ps flat, from the tile's later capture
+       registers and the trunk's derate; the tile's own hold repair covers
+       them on the partition's views
    * - placed setup margin
      - 47 ps
      - 5% of the period, with scan flops, clock gates, OCV and uncertainty

@@ -275,7 +275,9 @@ dict for {chain entry} $chains {
   }
 
   # Group the units by leaf
-  set leaves [dict create]
+  # The chain's first and last units stay at its ends: stitching put them beside the scan ports,
+  # and a far first or last flop costs the ports' setup budgets more than two hops of hold.
+  set units {}
   foreach flop $members {
     if {[dict exists $is_second $flop]} {
       continue
@@ -286,7 +288,19 @@ dict for {chain entry} $chains {
       set last [dict get $second_of $last]
       lappend unit $last
     }
-    dict lappend leaves [[$flop findITerm CLK] getNet] $unit
+    lappend units $unit
+  }
+  set first_unit [lindex $units 0]
+  set last_unit {}
+  if {[llength $units] > 1} {
+    set last_unit [lindex $units end]
+    set units [lrange $units 1 end-1]
+  } else {
+    set units {}
+  }
+  set leaves [dict create]
+  foreach unit $units {
+    dict lappend leaves [[[lindex $unit 2] findITerm CLK] getNet] $unit
   }
   set ranked {}
   dict for {leaf units} $leaves {
@@ -304,12 +318,8 @@ dict for {chain entry} $chains {
   set ranked [lsort -real -decreasing -index 0 $ranked]
 
   # Walk the bands
-  set here [scan_centre [lindex $members 0]]
-  set head_driver [scan_driver $head]
-  if {$head_driver ne "NULL"} {
-    set here [scan_centre [$head_driver getInst]]
-  }
-  set ordered {}
+  set ordered [lrange $first_unit 2 end]
+  set here [scan_centre [lindex $ordered end]]
   while {[llength $ranked] > 0} {
     set top [lindex $ranked 0 0]
     set in_band {}
@@ -342,6 +352,7 @@ dict for {chain entry} $chains {
       }
     }
   }
+  lappend ordered {*}[lrange $last_unit 2 end]
   if {[llength $ordered] != [llength $members] || [lsort $ordered] ne [lsort $members]} {
     utl::error FLW 996 "Scan order: chain $chain lost flops in ordering ([llength $ordered] of [llength $members])"
   }

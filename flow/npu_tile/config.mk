@@ -128,7 +128,7 @@ ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 export HOLD_SLACK_MARGIN = 20
 export SCAN_ORDER_TCL = $(FLOW_LIB)/scan_order.tcl
 export SCAN_ARRIVAL_BAND = 2
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 # Setup margin and share of endpoints from the tree on
 # Run t11's flow ended at -20.4 ps of setup at SS, its repair stuck on one partition scan
 # input, and sign-off read -34.4 ps at 97 endpoints from wr_ready that the flow's repair of

@@ -59,14 +59,18 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2
 # Scan order and hold repair from the tree on
 # The chains are ordered again on the built tree, leaf by leaf from the latest clock arrival to the
 # earliest, so that few scan hops need hold delay. Hold repair may use the kit's delay cells.
-# Paths inside the partition and scan hops lost at most 0.05 ps of hold in flat timing of
-# release 1.1 (run b7 in run t19) and routing took 6.7 ps from the global route's margin in
-# run b7, so the margin is 10 ps. The crossbar inputs lost 6.0 ps and get a harder budget in
-# the flow's own SDC (hold_budgets.sdc).
+# Sign-off's hold at FF must cover the largest loss of a partition path in flat timing, 6.0 ps
+# on the crossbar inputs of u_cluster0 in release 1.1 (run b7 in run t19); paths inside and scan
+# hops lost at most 0.05 ps. Routing took 6.7 ps (run b7) and 7.6 ps (run b8 at a 10 ps margin)
+# from the global route's slack, so the margin is 15 ps. The crossbar inputs get their 6.0 ps
+# more in the flow's own SDC (hold_budgets.sdc).
 ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 export SCAN_ORDER_TCL = $(FLOW_LIB)/scan_order.tcl
 export SCAN_ARRIVAL_BAND = 2
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+# HB3 and HB4 are left barred: in run b8's first route, repair took HB4 for every hold buffer,
+# 40 ps at FF where a few ps were missing, and 300 ps at SS behind the tile's slow edge
+# at a partition input (seq_tap[1] of u_cluster3, 650 ps of slew, in flat timing with run t19).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 15
 export HOLD_BUDGET_SDC = $(FLOW_DIR)/pe_cluster/hold_budgets.sdc
 endif
