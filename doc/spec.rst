@@ -736,7 +736,7 @@ Sizes and margins
        (release 1.1, run b7 in run t19, FF). Paths inside the partition and
        scan hops lose at most 0.05 ps, because the trunk's derate is removed
        as common path for every path that splits below the partition's clock
-       pin. Routing took 6.7 ps (run b7) and 7.6 ps (run b8 at a 10 ps
+       pin. Routing took 6.7 ps (run b7) and 7.6 ps (run b8b at a 10 ps
        margin) from the global route's slack, so the margin is 15 ps, and the
        flow's own constraints give the crossbar inputs 6 ps more. The column
        outputs lose up to 64.8 ps flat, from the tile's later capture

@@ -363,3 +363,47 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 30,150 / 38,065 placed cells in the final layout
      - 72.9% final
      - :doc:`release_1_1`
+   * - b8a
+     - pe_cluster
+     - trial from the clock tree stage: chains ordered on the tree, HB1 to HB4 free in hold repair, hold margin 8 ps; 483 + 27 hold buffers (run b7: 10,624 + 3,025), all HB4
+     - +0.000 (global route, flow)
+     - 0.000
+     - +0.008 (FF, global route, flow)
+     - 0
+     - not routed
+     - 57,356 / 58,427 after global route
+     - not measured
+     - :doc:`pe_cluster_hold`
+   * - b8b
+     - pe_cluster
+     - as b8a with hold margin 10 ps and crossbar hold budgets 6 ps harder, to views; 643 + 23 hold buffers; flat timing with run t19's tile missed setup by 94 ps at the chains' ends and behind an HB4 at a partition input
+     - +0.026 (func SS, sign-off timing only)
+     - 0.000
+     - +0.002 (FF, sign-off timing only)
+     - 0
+     - 0 router
+     - 57,356 synthesized
+     - not measured
+     - :doc:`pe_cluster_hold`
+   * - t20a
+     - npu_tile
+     - trial from the clock tree stage on run b8b's views, aims from run t18's rises: setup -119 ps at ``scan_out[3]`` after the tree's repair, stopped after global route
+     - -0.109 (global route, flow)
+     - not judged
+     - +0.020 (FF, global route, flow)
+     - 0
+     - not routed
+     - 30,150 synthesized
+     - not measured
+     - :doc:`pe_cluster_hold`
+   * - b8
+     - pe_cluster
+     - b8b with the chains' first and last flops kept at their ends, HB1 and HB2 only, hold margin 15 ps; 1,467 + 59 hold buffers; to views and sign-off
+     - +0.013 (SS, flow's final report)
+     - 0.000
+     - +0.003 (FF, flow's final report)
+     - 0
+     - 0 router
+     - 57,356 synthesized
+     - not measured
+     - :doc:`pe_cluster_hold`

@@ -61,13 +61,13 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.2
 # earliest, so that few scan hops need hold delay. Hold repair may use the kit's delay cells.
 # Sign-off's hold at FF must cover the largest loss of a partition path in flat timing, 6.0 ps
 # on the crossbar inputs of u_cluster0 in release 1.1 (run b7 in run t19); paths inside and scan
-# hops lost at most 0.05 ps. Routing took 6.7 ps (run b7) and 7.6 ps (run b8 at a 10 ps margin)
+# hops lost at most 0.05 ps. Routing took 6.7 ps (run b7) and 7.6 ps (run b8b at a 10 ps margin)
 # from the global route's slack, so the margin is 15 ps. The crossbar inputs get their 6.0 ps
 # more in the flow's own SDC (hold_budgets.sdc).
 ifneq ($(filter cts global_route route eco finish views,$(FLOW_STAGE)),)
 export SCAN_ORDER_TCL = $(FLOW_LIB)/scan_order.tcl
 export SCAN_ARRIVAL_BAND = 2
-# HB3 and HB4 are left barred: in run b8's first route, repair took HB4 for every hold buffer,
+# HB3 and HB4 are left barred: in run b8b, repair took HB4 for every hold buffer,
 # 40 ps at FF where a few ps were missing, and 300 ps at SS behind the tile's slow edge
 # at a partition input (seq_tap[1] of u_cluster3, 650 ps of slew, in flat timing with run t19).
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R

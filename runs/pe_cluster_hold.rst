@@ -1,0 +1,175 @@
+Partition hold cells (runs b8a, b8b and b8)
+===========================================
+
+Release 1.1's partition (run b7) holds 13,649 hold buffers, 19% of its 71,562
+standard cells: 10,624 from the clock tree stage and 3,025 from the global
+route, all ``BUFx2_ASAP7_75t_R``, with 0 in the Resized column of both hold
+tables. Runs b8a, b8b and b8 keep run b7's synthesis and placement (``3_place`` is
+unchanged, so the tile keeps its floorplan and placement) and run again from
+the clock tree stage at 12 threads.
+
+Hold buffers of run b7
+----------------------
+
+``scripts/hold_cells.py`` on run b7's routed database (FF, mode shift,
+``6_final.spef``; power from sign-off's instance table at TT on the peak
+workload, shares of 39.06 mW and of 0.564 mW leakage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (pin delayed)
+     - cells
+     - area um2
+     - % of cell area
+     - % of power
+     - % of leakage
+   * - scan hop (SI fed from a QN)
+     - 11,471
+     - 836.2
+     - 8.67
+     - 0.94
+     - 0.16
+   * - scan hop and functional pins of one QN net
+     - 1,501
+     - 109.4
+     - 1.13
+     - 0.10
+     - 0.02
+   * - scan port
+     - 18
+     - 1.3
+     - 0.01
+     - 0.00
+     - 0.00
+   * - SRAM input
+     - 142 (and 12 shared with an inside path)
+     - 10.4
+     - 0.11
+     - 0.06
+     - 0.00
+   * - from an input port
+     - 213
+     - 15.5
+     - 0.16
+     - 0.02
+     - 0.00
+   * - inside, register to register
+     - 292
+     - 21.3
+     - 0.22
+     - 0.04
+     - 0.00
+   * - all
+     - 13,649
+     - 995.0
+     - 10.32
+     - 1.17
+     - 0.19
+
+Of the 10,784 scan hops, 4,582 stay on one clock leaf and carry 0.83 buffers
+each; 6,202 cross leaves and carry 1.48 each. The 1,308 hops whose capture
+flop is clocked more than 5 ps after the launch flop (late arrivals at FF)
+carry 3,651 buffers, up to 4.07 a hop above 20 ps. Sampled hops without a
+buffer read +24.5 to +26.3 ps of hold slack at sign-off (SI hold time 4.9 to
+5.2 ps, clock to QN 37 to 39 ps), so the 20 ps margin alone put about one
+buffer on most hops.
+
+Flat loss by class
+------------------
+
+Partition b7 alone against the tile t19 flat, both on sign-off's extraction,
+one corner a session, hold loss = alone slack minus flat slack at each
+endpoint (FF; mode shift gives the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints per copy
+     - worst loss (ps)
+     - worst flat slack (ps)
+   * - inside
+     - 11,116
+     - 0.03
+     - 15.02
+   * - scan hop
+     - 10,784
+     - 0.03
+     - 14.58
+   * - from an input port
+     - 97
+     - 6.02 (``xb_tag``, ``u_cluster0``)
+     - 19.68
+   * - to an output port
+     - 136 to 137
+     - 64.83 (``col_data``, ``u_cluster2``)
+     - 1.01
+
+Paths inside lose nothing: every register clock pin of a copy moves by the
+same 126.6 ps early and 143.3 ps late, and the trunk's 16.6 ps of derate comes
+back as common path pessimism for every path that splits below the
+partition's clock pin. Port paths get no such credit, since the trunk and the
+tile's tree split at the tile's ``core_clk`` port. The crossbar inputs lose
+6.0 ps because the tile's crossbar registers launch 28.2 ps before the
+partition's reference register. The column outputs lose up to 64.8 ps from
+the tile's later capture registers and the trunk's derate; the tile's hold
+repair covers them on the partition's views, and flat timing passed there by
+1.01 ps. The "4 to 6 ps" of the earlier records was not a measurement of this
+design. The sessions are a probe outside the repository (``sta`` on the
+views and sign-off's parasitics); their endpoint slacks alone equal
+sign-off's within 0.1 ps.
+
+What changed
+------------
+
+* The clock tree stage orders each chain again on the built tree
+  (``flow/lib/scan_order.tcl``), before hold repair: the chain keeps its
+  flops and ports, the leaves go from the latest fast-corner arrival to the
+  earliest in bands of 2 ps, nearest leaf and nearest flop first, and the
+  chain's first and last units stay at its ends beside the scan ports.
+* Hold repair at the clock tree and global route stages may use
+  ``HB1xp67`` and ``HB2xp67`` (RVT), which ``flow/lib/delay_cells.tcl``
+  frees in those sessions only.
+* ``HOLD_SLACK_MARGIN`` is 15 ps instead of 20, and the flow's own
+  constraints (``flow/pe_cluster/hold_budgets.sdc``, read after the level's
+  SDC from the clock tree on) make the crossbar inputs' hold budget 6 ps
+  harder. ``pe_cluster.sdc``, sign-off's configuration and the views'
+  constraints are unchanged.
+
+Trials
+------
+
+Run b8a (margin 8, HB1 to HB4, chain ends free) reached the global route:
+483 hold buffers at the clock tree stage and 27 at global route, all
+``HB4xp67``, hold +8.1 ps at FF and setup +0.16 ps on the global route.
+
+Run b8b (margin 10, HB1 to HB4, chain ends free) went to
+views: 643 + 23 hold buffers, all ``HB4xp67``, 0 routing violations, and
++2.4 ps of hold at FF at sign-off (``--only timing``), so routing took 7.6 ps
+of the margin. Flat timing of its netlist with run t19's tile missed setup at
+SS by 94 ps on ``scan_out[3]`` and by 91 ps from ``scan_in[0]``: a chain's
+first and last flops, which stitching had put beside the scan pins, had moved
+to the leaves with the latest and earliest arrivals. It also missed by 61 ps
+from ``u_seq/seq_tap[1]`` into ``u_cluster3``, where an ``HB4xp67`` at the
+partition input took 300 ps at SS behind a 650 ps edge; at FF that cell adds
+about 40 ps where a few were missing. The tile's clock tree stage on these
+views (trial t20a) ended at -119 ps of setup on ``scan_out[3]``. The chain
+ends and the HB3/HB4 bar came from these two findings, the 15 ps margin from
+the drift. An ``eco`` stage on the partition (hold repair at 7 ps on the
+extracted wires) found 3 endpoints to repair, but its detailed route ran
+longer than 25 minutes and was stopped; the margin was raised instead.
+
+Run b8
+------
+
+::
+
+   Scan order: chain 0, 2697 flops, 329 leaves, hops between leaves 1854 -> 330, of them capture over 5 ps later 544 -> 2, flop-to-flop distance 3386 -> 6376 um
+   Scan order: chain 3, 2697 flops, 305 leaves, hops between leaves 1132 -> 306, of them capture over 5 ps later 100 -> 2, flop-to-flop distance 4313 -> 5936 um
+   [INFO RSZ-0032] Inserted 1467 hold buffers.    (clock tree stage)
+   [INFO RSZ-0032] Inserted 59 hold buffers.      (global route)
+
+The route ended with 0 violations in 32 minutes. The flow's final report
+reads setup +13.2 ps at SS and hold +3.4 ps at FF, so routing took 11.6 ps of
+the 15 ps margin here. Sign-off's figures are in the runs table.
