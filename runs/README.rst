@@ -398,12 +398,12 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - :doc:`pe_cluster_hold`
    * - b8
      - pe_cluster
-     - b8b with the chains' first and last flops kept at their ends, HB1 and HB2 only, hold margin 15 ps; 1,467 + 59 hold buffers; to views and sign-off
-     - +0.013 (SS, flow's final report)
+     - b8b with the chains' first and last flops kept at their ends, HB1 and HB2 only, hold margin 15 ps; 1,467 + 59 hold buffers; GDS, views and sign-off (``--record``): SIGNOFF PASS, 28 checks
+     - +0.013 (func SS, sign-off)
      - 0.000
-     - +0.003 (FF, flow's final report)
+     - +0.003 (FF, sign-off, a scan hop into a chain's kept last flop; next +0.009)
      - 0
-     - 0 router
-     - 57,356 synthesized
-     - not measured
+     - 0 router, DRC and LVS pass; static drop 0.33%
+     - 57,352 / 59,446 standard cells in the final layout
+     - 58.70% final
      - :doc:`pe_cluster_hold`

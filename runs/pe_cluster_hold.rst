@@ -170,6 +170,59 @@ Run b8
    [INFO RSZ-0032] Inserted 1467 hold buffers.    (clock tree stage)
    [INFO RSZ-0032] Inserted 59 hold buffers.      (global route)
 
-The route ended with 0 violations in 32 minutes. The flow's final report
-reads setup +13.2 ps at SS and hold +3.4 ps at FF, so routing took 11.6 ps of
-the 15 ps margin here. Sign-off's figures are in the runs table.
+The route ended with 0 violations in 32 minutes. Sign-off (``signoff run
+--record``, 2026-12-24) ends SIGNOFF PASS with 28 checks. Its worst hold at
+FF, +3.4 ps in both modes, is the scan hop into the kept last flop of chain 0
+(``g_row[0].g_column[0]`` ``live_weight[4]``, launched from row 3), where
+routing took 11.6 ps of the 15 ps margin; the next endpoint reads +9.0 ps.
+
+.. list-table:: Partition before and after (sign-off figures; power at TT on the peak workload)
+   :header-rows: 1
+
+   * - figure
+     - b7 (release 1.1)
+     - b8
+   * - hold buffers (clock tree + global route)
+     - 13,649 (10,624 + 3,025), 995.0 um2
+     - 1,526 (1,467 + 59), 111.2 um2
+   * - of them on scan hops (with shared nets)
+     - 12,972
+     - 894
+   * - hold buffer cells
+     - ``BUFx2`` 13,649
+     - ``HB2xp67`` 1,498, ``BUFx2`` 26, ``HB1xp67`` 2
+   * - standard cells, synthesized / final
+     - 57,352 / 71,562
+     - 57,352 / 59,446
+   * - final utilization
+     - 63.86%
+     - 58.70%
+   * - cell area
+     - 9,645.4 um2
+     - 8,762.1 um2
+   * - power / leakage
+     - 39.06 mW / 0.564 mW
+     - 38.69 mW / 0.563 mW
+   * - scan hops on one leaf / between leaves
+     - 4,582 / 6,202
+     - 9,433 / 1,351
+   * - scan wire, flop to flop (Manhattan)
+     - 15,633 um
+     - 25,193 um
+   * - scan wire, routed (scan-only nets + QN nets)
+     - 12,408 + 30,646 um
+     - 2,401 + 44,277 um
+   * - setup / hold at sign-off
+     - +0.017 / +0.013 ns
+     - +0.013 / +0.003 ns
+   * - static drop
+     - 0.24% VDD, 0.33% VSS
+     - 0.33%
+
+The hold cells are cut to 11% of run b7's in count and in area, and those on
+scan hops by 93%. The chains grew by 9,560 um of flop-to-flop distance.
+Sign-off's worst hold, +3.4 ps, stands above the 0.03 ps that scan hops lose
+flat but below the 6.0 ps of the crossbar inputs, whose own worst is higher;
+read as one figure against the largest flat loss it is missed by 2.6 ps after
+three attempts (margins 10 and 15 ps, and a repair on the extracted wires
+that was stopped).

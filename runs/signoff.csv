@@ -20,15 +20,15 @@ pe_cluster,bench_layer_cycles,9678
 pe_cluster,bench_layer_end_ns,10419
 pe_cluster,bench_layer_start_ns,1350.22
 pe_cluster,bench_macs_per_cycle,60.92
-pe_cluster,cell_area_um2,9645.41
+pe_cluster,cell_area_um2,8762.06
 pe_cluster,core_area_um2,17116.2
 pe_cluster,die_area_um2,17688.5
 pe_cluster,excepted_endpoints,0
 pe_cluster,exceptions,2
-pe_cluster,hold_slack_ns,0.013327
+pe_cluster,hold_slack_ns,0.003414
 pe_cluster,period_ns,0.937
-pe_cluster,power_mw,39.0579
-pe_cluster,setup_slack_ns,0.016927
+pe_cluster,power_mw,38.695
+pe_cluster,setup_slack_ns,0.013246
 pe_cluster,synth_cells,57352
 pe_cluster,timed_endpoints,55023
-pe_cluster,wire_length_um,263428
+pe_cluster,wire_length_um,265795
