@@ -75,13 +75,11 @@ partition's views, so they are estimates too.
 
 Open, plainly:
 
-* The clock tree stage's aims rest on run t15's rises to extraction. On the
-  M6 trunk the partitions' flops came out 44 ps ahead of the tile's
-  registers on the extracted wires, so the `eco` stage gives each partition
-  pin a delay buffer of about 35 ps and resizes the register branch's and
-  `cfg_clk`'s delay buffers. Run t18's rises (`runs/npu_tile_spine.rst`)
-  would bring the aims nearer; they are not applied, since that needs the
-  tile again from the clock tree stage.
+* In release 1.1 the clock tree stage's aims rested on run t15's rises, so
+  the `eco` stage gave each partition pin a delay buffer of about 35 ps. The
+  flow now aims with run t18's rises (registers +60 ps, partitions -25 ps,
+  `cfg_clk` 16 ps ahead on the global route); no tile run has finished with
+  them yet.
 * The global router's estimate does not read the spines' designed guides (a
   probe of run t18's global route database read no wire capacitance on the
   spine nets), so timing between the global route and the `eco` stage sees
@@ -108,9 +106,18 @@ Open, plainly:
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
   need partial sums kept across channel groups and double-buffered windows,
   which are not built.
-* The partition's 20 ps hold margin takes about 13,700 hold buffers, mostly
-  on scan chain hops between flops on different clock leaves. Ordering each
-  chain by leaf would remove most of them.
+* Release 1.2 is not made. Its partition flow (chains ordered on the built
+  clock tree, `HB1xp67` and `HB2xp67` free in hold repair, a 15 ps hold
+  margin and 6 ps more on the crossbar inputs) is signed off in run b8:
+  SIGNOFF PASS, 1,526 hold buffers against run b7's 13,649, 58.70% final
+  utilization against 63.86%, 38.69 mW against 39.06 mW
+  (`runs/pe_cluster_hold.rst`). The tile has not yet been run to sign-off
+  on run b8's views, so the table above is still release 1.1's, and
+  `make signoff` now rebuilds the tile from its clock tree stage.
+* Run b8's sign-off hold at FF is +3.4 ps, on one scan hop into a chain's
+  last flop, below the 6.0 ps that the crossbar inputs lose in flat timing
+  (every other endpoint reads +9.0 ps or more). Paths inside and scan hops
+  lose at most 0.05 ps flat (specification, Sizes and margins).
 * The bound check on the correction port (every folded correction equal to
   a shadow of the correction SRAM) exists only outside the repository,
   because sign-off refuses a `bind` into the design from the testbench. The
