@@ -226,3 +226,6 @@ flat but below the 6.0 ps of the crossbar inputs, whose own worst is higher;
 read as one figure against the largest flat loss it is missed by 2.6 ps after
 three attempts (margins 10 and 15 ps, and a repair on the extracted wires
 that was stopped).
+
+The layout picture of run b8's routed partition is
+``img/pe_cluster_b8_final.png`` (``flow/layout_image.py`` on ``6_final.odb``).
