@@ -229,3 +229,20 @@ that was stopped).
 
 The layout picture of run b8's routed partition is
 ``img/pe_cluster_b8_final.png`` (``flow/layout_image.py`` on ``6_final.odb``).
+
+Flat timing of run b8 (sign-off's netlist and extraction) with run t19's tile
+(``scripts/flat_timing.py --top-out`` on release 1.1's tile sign-off), before
+the tile runs on the new views:
+
+::
+
+   flat_timing: mode   corner  setup WNS  setup TNS  failing  hold WNS  hold THS  failing unconstrained
+   flat_timing: func   slow       -0.001     -0.001        1     0.010     0.000        0             0
+   flat_timing: func   fast        0.195      0.000        0     0.001     0.000        0             0
+   flat_timing: shift  slow        0.851      0.000        0     0.010     0.000        0             0
+   flat_timing: shift  fast        0.896      0.000        0     0.001     0.000        0             0
+
+Hold stays as in release 1.1 (+0.001 ns at FF). The one setup miss, -0.7 ps
+from ``scan_in[2]`` to ``u_cluster0/rst_q`` in mode func, is a tile path that
+run t19 laid out against run b7's views; the tile's run on run b8's views
+repairs against the new timing.
