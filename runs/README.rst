@@ -407,3 +407,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,352 / 59,446 standard cells in the final layout
      - 58.70% final
      - :doc:`pe_cluster_hold`
+   * - t20
+     - npu_tile
+     - from the clock tree stage on run b8's views, aims from run t18's rises, chains ordered on the tree, HB1 and HB2 free in hold repair, hold margin 20 ps; the first detailed route stopped at DRT-0222 on 27 placement repair buffers that the scan order had left without loads, which the global route stage now removes; 2,392 + 93 hold buffers (run t19: 3,709 + 814); routed again from the global route
+     - +0.015 (global route, flow)
+     - 0.000
+     - +0.020 (FF, global route, flow)
+     - 0
+     - not judged
+     - 30,150 synthesized
+     - not measured
+     - :doc:`pe_cluster_hold`

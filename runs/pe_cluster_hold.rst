@@ -246,3 +246,29 @@ Hold stays as in release 1.1 (+0.001 ns at FF). The one setup miss, -0.7 ps
 from ``scan_in[2]`` to ``u_cluster0/rst_q`` in mode func, is a tile path that
 run t19 laid out against run b7's views; the tile's run on run b8's views
 repairs against the new timing.
+
+Tile on run b8's views (run t20)
+--------------------------------
+
+Run t20 takes the tile from its clock tree stage on run b8's views with the
+aims from run t18's rises, its chains ordered on the tree and HB1/HB2 free in
+hold repair; its hold margin stays 20 ps.
+
+::
+
+   Clock: core_clk registers at 281.7 ps on branch clknet_0_core_clk, partitions' registers up to 529.5 ps, aim 444.5 ps
+   Scan order: chain 4, 1365 flops, 142 leaves, hops between leaves 599 -> 144, of them capture over 5 ps later 34 -> 2, flop-to-flop distance 3387 -> 4071 um
+   [INFO RSZ-0032] Inserted 2392 hold buffers.   (clock tree stage; run t19: 3,709)
+   [INFO RSZ-0032] Inserted 93 hold buffers.     (global route; run t19: 814)
+
+The clock tree stage ended at -10.3 ps of setup on ``scan_out[2]`` and the
+global route at +15.0 ps (its 15 ps margin) and +20.0 ps of hold at FF. The
+first detailed route stopped at once on ``DRT-0222`` (pin not visited by any
+guide) at seven buffers, such as ``wire8770``, whose outputs drove nothing:
+placement's repair had put them on scan hops, and the scan order had taken
+the scan inputs off them. The tile's global route stage now removes buffers
+without loads first (27 in run t20); the partition had none. Run b7's tile
+classification (run t19: 4,530 hold buffers, 2,577 on scan hops and 564 on
+hops shared with functional pins) is in ``scripts/hold_cells.py``'s output
+and is not repeated here; run t20 had not finished routing when this was
+written.
