@@ -270,5 +270,6 @@ the scan inputs off them. The tile's global route stage now removes buffers
 without loads first (27 in run t20); the partition had none. Run b7's tile
 classification (run t19: 4,530 hold buffers, 2,577 on scan hops and 564 on
 hops shared with functional pins) is in ``scripts/hold_cells.py``'s output
-and is not repeated here; run t20 had not finished routing when this was
-written.
+and is not repeated here. The second detailed route ended with 0 violations
+in 28 minutes; the ``eco`` stage, views and sign-off of run t20 had not run
+when this was written.
