@@ -273,3 +273,18 @@ hops shared with functional pins) is in ``scripts/hold_cells.py``'s output
 and is not repeated here. The second detailed route ended with 0 violations
 in 28 minutes; the ``eco`` stage, views and sign-off of run t20 had not run
 when this was written.
+
+The ``eco`` stage of run t20 measured the clocks on the extracted wires
+before its edits:
+
+::
+
+   ECO: clocks before levelling: core_clk registers 494.6 ps, partitions' flops 504.3 ps (+9.7), cfg_clk registers 491.8 ps (-2.8), u_cluster0 +8.5, u_cluster1 +9.4, u_cluster2 +12.2, u_cluster3 +8.6
+   ECO: clocks after levelling: core_clk registers 503.7 ps, partitions' flops 504.3 ps (+0.6), cfg_clk registers 499.6 ps (-4.1), u_cluster0 -0.6, u_cluster1 +0.3, u_cluster2 +3.1, u_cluster3 -0.5
+   ECO: 4 cells added
+
+With the aims from run t18's rises the partitions' flops stood 9.7 ps from the
+tile's registers before levelling (run t18: -44.1 ps) and ``cfg_clk`` -2.8 ps
+(run t18: +21.3 ps), so the levelling trims the register branch's delay
+buffers instead of adding one of about 35 ps at each partition pin. These are
+the ``eco`` stage's own figures; ``scripts/measure.py`` has not run on run t20.
