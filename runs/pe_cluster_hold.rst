@@ -271,7 +271,7 @@ without loads first (27 in run t20); the partition had none. Run b7's tile
 classification (run t19: 4,530 hold buffers, 2,577 on scan hops and 564 on
 hops shared with functional pins) is in ``scripts/hold_cells.py``'s output
 and is not repeated here. The second detailed route ended with 0 violations
-in 28 minutes; the ``eco`` stage, views and sign-off of run t20 had not run
+in 28 minutes; its ``eco`` stage, GDS and views followed (below); its sign-off had not run
 when this was written.
 
 The ``eco`` stage of run t20 measured the clocks on the extracted wires
@@ -288,3 +288,8 @@ tile's registers before levelling (run t18: -44.1 ps) and ``cfg_clk`` -2.8 ps
 (run t18: +21.3 ps), so the levelling trims the register branch's delay
 buffers instead of adding one of about 35 ps at each partition pin. These are
 the ``eco`` stage's own figures; ``scripts/measure.py`` has not run on run t20.
+
+After its edits the ``eco`` stage read setup +8.2 ps at SS and hold +15.6 ps
+at FF on the extracted wires (``ECO: after`` lines). Run t20's GDS and views
+were written at 16:01; sign-off, flat timing and ``scripts/measure.py`` have
+not run on them.
