@@ -409,7 +409,7 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - :doc:`pe_cluster_hold`
    * - t20
      - npu_tile
-     - from the clock tree stage on run b8's views, aims from run t18's rises, chains ordered on the tree, HB1 and HB2 free in hold repair, hold margin 20 ps; the first detailed route stopped at DRT-0222 on 27 placement repair buffers that the scan order had left without loads, which the global route stage now removes; 2,392 + 93 hold buffers (run t19: 3,709 + 814); routed again from the global route, 0 violations in 28 minutes; ``eco`` stage (setup +8.2 ps, hold +15.6 ps on its extraction), GDS and views; not yet signed off
+     - from the clock tree stage on run b8's views, aims from run t18's rises, chains ordered on the tree, HB1 and HB2 free in hold repair, hold margin 20 ps; the first detailed route stopped at DRT-0222 on 27 placement repair buffers that the scan order had left without loads, which the global route stage now removes; 2,392 + 93 hold buffers (run t19: 3,709 + 814); routed again from the global route, 0 violations in 28 minutes; ``eco`` stage (setup +8.2 ps, hold +15.6 ps on its extraction), GDS and views; sign-off timing only (``--only timing``): setup -2.5 ps at one endpoint (``wr_ready`` to ``u_stream_out/credit[2]``), 2 pins at 324.9 ps of slew against 320, hold +15.6 ps at FF; full sign-off not run
      - +0.015 (global route, flow)
      - 0.000
      - +0.020 (FF, global route, flow)

@@ -291,5 +291,8 @@ the ``eco`` stage's own figures; ``scripts/measure.py`` has not run on run t20.
 
 After its edits the ``eco`` stage read setup +8.2 ps at SS and hold +15.6 ps
 at FF on the extracted wires (``ECO: after`` lines). Run t20's GDS and views
-were written at 16:01; sign-off, flat timing and ``scripts/measure.py`` have
-not run on them.
+were written at 16:01. Sign-off's timing checks alone (``--only timing``) then
+read setup -2.5 ps at SS at one endpoint (``wr_ready`` to
+``u_stream_out/credit[2]``), two pins of ``u_stream_out`` at 324.9 ps of slew
+against 320 ps, and hold +15.6 ps at FF. The full sign-off, flat timing and
+``scripts/measure.py`` have not run on run t20.
