@@ -327,8 +327,66 @@ if {$port_moves > 0} {
   set arrivals [register_arrivals]
   report_port_clocks "eco, after port moves" $arrivals $port_pins $slow_corner $fast_corner
 }
+# Time the port budgets against the levelled tree
+# The written SDC names the reference register that the clock tree stage found nearest its
+# clock's mean arrival. Levelling and the port moves shift that mean, and sign-off finds the
+# register nearest it on the final layout again: in run t20 the written reference stood 15 ps
+# before the levelled mean, so this stage read +8.2 ps of setup at SS on wr_ready where
+# sign-off read -2.5 ps. The SDC is read again here, as in the clock tree stage, so that
+# repair works against sign-off's reference.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+read_sdc [file join [file dirname [file dirname $::env(FLOW_LIB)]] constraints func.sdc]
+set_propagated_clock [all_clocks]
+
 # Repair slew on the extracted wires
 repair_design -slew_margin 15 -cap_margin 10
+
+# Buffer the slew misses that repair_design leaves
+# repair_design estimates the nets that it edits without their wires (EST-0027), and in run
+# t20 it left two pins of one net at 324.9 ps of slew at SS against 320: a scan flop's QN
+# driving 21 fF of wire to two gates 40 um away. On each net with a pin still over its limit
+# on the extracted wires, a buffer beside the driver takes the loads more than 10 um away.
+with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set slew_nets [dict create]
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "ECO: slew miss at $pin_name, which is no cell pin, left as it is"
+    continue
+  }
+  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+foreach net_name [dict keys $slew_nets] {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "ECO: slew miss on $net_name, which no cell drives, left as it is"
+    continue
+  }
+  set origin [point_of $driver]
+  set far {}
+  foreach iterm [net_sinks $net] {
+    if {[distance_between $origin [point_of $iterm]] > 10.0} {
+      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "ECO: slew miss on $net_name with every load within 10 um of its driver, left as it is"
+    continue
+  }
+  set buffer_name eco_slew
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -load_pins $far -buffer_name $buffer_name -location $origin
+  puts [format "ECO: slew miss on %s, %d loads beyond 10 um now behind %s" $net_name [llength $far] $buffer_name]
+}
 
 # Repair setup, then hold with margin
 # The core_clk input budgets are timed as written. Runs t13 to t15 counted them 50 ps later for
