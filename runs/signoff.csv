@@ -3,19 +3,19 @@ npu_tile,bench_layer_cycles,9678
 npu_tile,bench_layer_end_ns,10419
 npu_tile,bench_layer_start_ns,1350.22
 npu_tile,bench_macs_per_cycle,60.92
-npu_tile,cell_area_um2,5048.24
+npu_tile,cell_area_um2,4880.03
 npu_tile,core_area_um2,111868
 npu_tile,die_area_um2,113564
 npu_tile,excepted_endpoints,8
 npu_tile,exceptions,4
-npu_tile,hold_slack_ns,0.015319
+npu_tile,hold_slack_ns,0.015488
 npu_tile,max_delays_ns,0.937
 npu_tile,period_ns,0.937
-npu_tile,power_mw,194.944
-npu_tile,setup_slack_ns,0.004708
+npu_tile,power_mw,193.207
+npu_tile,setup_slack_ns,0.008045
 npu_tile,synth_cells,30150
 npu_tile,timed_endpoints,23848
-npu_tile,wire_length_um,460109
+npu_tile,wire_length_um,460791
 pe_cluster,bench_layer_cycles,9678
 pe_cluster,bench_layer_end_ns,10419
 pe_cluster,bench_layer_start_ns,1350.22
