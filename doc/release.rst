@@ -1,6 +1,148 @@
 Release record
 ==============
 
+Release 1.2
+-----------
+
+Release 1.2 is tag ``v1.2``. On 2026-12-24 one
+``make signoff SIGNOFF_FLAGS=--release`` ran in the project's checkout with
+a clean working tree at ``4e793c8``, on the build folder of runs b8 and
+t21. Every stage's inputs were as those runs left them, so each stage was
+taken as it stood and every check ran again. The run took 1 hour 5 minutes and
+exited 0: both levels end SIGNOFF PASS with the release bars, and every
+script of the project's own passes (``runs/release_1_2.rst``). The tag's
+commit adds only the records and documents of this release to ``4e793c8``.
+
+.. list-table:: Release run of 2026-12-24 (runs b8 and t21)
+   :header-rows: 1
+
+   * - item
+     - result
+     - run
+   * - ``pe_cluster`` sign-off, release bars
+     - SIGNOFF PASS, 29 checks pass (setup +0.013 ns, hold +0.003 ns,
+       static drop VDD 0.24%, VSS 0.33%)
+     - b8
+   * - ``npu_tile`` sign-off, release bars
+     - SIGNOFF PASS, 30 checks pass (setup +0.008 ns, hold +0.015 ns,
+       port-register spread 33.7 ps, clock slew 32.6 ps at TT, worst slew
+       272.7 ps against 320, static drop VDD 0.99%, VSS 1.37%)
+     - t21
+   * - scan shift simulation
+     - pass at both levels (4 and 8 chains)
+     - b8, t21
+   * - four-state check (``scripts/xcheck.py``)
+     - pass
+     - RTL
+   * - flat timing
+     - pass at every corner and mode (setup +0.008 ns at SS, hold +0.002 ns)
+     - b8 with t21
+   * - floorplan checks
+     - pass at both levels
+     - b8, t21
+   * - measurements (``scripts/measure.py``)
+     - every target met: the tile's insertion 504.0 ps (at most 650), the
+       partitions' flops +0.6 ps and ``cfg_clk`` -4.3 ps against the tile's
+       registers (within 15 and 20 ps)
+     - t21
+
+What changed from release 1.1:
+
+* The partition's clock tree stage orders each scan chain again on the
+  built tree before hold repair (``flow/lib/scan_order.tcl``): leaves from
+  the latest fast-corner arrival to the earliest, nearest first, with the
+  chain's ports, its first and last units and its input-stage pairs kept.
+  The tile does the same.
+* Hold repair at the clock tree and global route stages of both levels may
+  use ``HB1xp67`` and ``HB2xp67``, freed in those sessions only
+  (``flow/lib/delay_cells.tcl``); ``DONT_USE_CELLS`` is unchanged.
+* The partition's hold margin is 15 ps (was 20), and a flow-only SDC
+  (``flow/pe_cluster/hold_budgets.sdc``) makes the crossbar inputs' hold
+  budget 6 ps harder; sign-off's constraints and the views' are unchanged.
+  The specification's row on the partition hold margin gives the flat loss
+  by path class.
+* The tile's clock tree stage aims with run t18's rises, and its ``eco``
+  stage reads the constraints again after levelling and buffers the slew
+  misses that ``repair_design`` leaves. The tile's global route stage
+  removes buffers left without loads.
+
+Before and after, per level (sign-off figures, power at TT on the peak
+workload; details in ``runs/pe_cluster_hold.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pe_cluster`` b7 (1.1)
+     - ``pe_cluster`` b8 (1.2)
+     - ``npu_tile`` t19 (1.1)
+     - ``npu_tile`` t21 (1.2)
+   * - hold buffers
+     - 13,649
+     - 1,526
+     - 4,530
+     - 2,633
+   * - hold buffer area
+     - 995.0 um2
+     - 111.2 um2
+     - 330.2 um2
+     - 191.9 um2
+   * - standard cells, synthesized / final
+     - 57,352 / 71,562
+     - 57,352 / 59,446
+     - 30,150 / 38,065
+     - 30,150 / 36,209
+   * - final utilization
+     - 63.86%
+     - 58.70%
+     - 72.90%
+     - 72.75%
+   * - cell area
+     - 9,645.4 um2
+     - 8,762.1 um2
+     - 5,048.2 um2
+     - 4,880.0 um2
+   * - power / leakage
+     - 39.06 / 0.564 mW
+     - 38.69 / 0.563 mW
+     - 194.94 / 1.053 mW
+     - 193.21 / 1.052 mW
+   * - scan wire, flop to flop (Manhattan)
+     - 15,633 um
+     - 25,193 um
+     - 9,547 um
+     - 12,077 um
+   * - setup / hold at sign-off
+     - +0.017 / +0.013 ns
+     - +0.013 / +0.003 ns
+     - +0.005 / +0.015 ns
+     - +0.008 / +0.015 ns
+   * - flat setup / hold (both levels)
+     - +0.005 / +0.001 ns
+     - +0.008 / +0.002 ns
+     - +0.005 / +0.001 ns
+     - +0.008 / +0.002 ns
+
+The tile's power counts each partition at its own run's figure. The
+partition's flat figures are those of the whole tile timed flat, with that
+partition's netlist and parasitics in each of the four places.
+
+Open items
+----------
+
+* Nothing is pending in ``signoff/pending``.
+* The partition's hold target of this release (sign-off hold at FF at or
+  above the flat loss, 6 ps in the specification) is missed as one figure:
+  +3.4 ps on one scan hop into the kept last flop of chain 0; every other
+  endpoint reads +9.0 ps or more, scan hops lose 0.03 ps flat, and flat
+  hold is +0.002 ns. Three attempts are recorded (margins 10 and 15 ps, and
+  a partition ``eco`` stage whose detailed route was stopped after 25
+  minutes).
+* The tile's clock tree aims rest on one earlier run's rises.
+* The global router's estimate does not see the spines' designed guides.
+* The limits of this release in the integration notes (section Known limits
+  of this release) apply.
+
 Release 1.1
 -----------
 

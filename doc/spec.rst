@@ -352,8 +352,12 @@ timed at a register below the chain, and gives the partition pins a delay
 buffer each when they stand more than 15 ps ahead. It then splits or
 strengthens any register leaf whose clock slew exceeds 54 ps (typical
 estimate), moves port registers that stand more than 30 ps late to a nearby
-leaf, and repairs slew, setup and hold (15 ps of margin at FF), rerouting
-only the changed nets. The ``core_clk`` input budgets are timed as written.
+leaf, and reads the level's constraints again, so that the port budgets
+count from the register nearest each clock's mean on the levelled tree, as
+sign-off counts them. It then repairs slew, buffers beside its driver any
+net that still has a pin over its slew limit on the extracted wires, and
+repairs setup and hold (15 ps of margin at FF), rerouting only the changed
+nets. The ``core_clk`` input budgets are timed as written.
 
 Targets at SS on sign-off's parasitics, measured by ``scripts/measure.py``:
 

@@ -409,7 +409,7 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - :doc:`pe_cluster_hold`
    * - t20
      - npu_tile
-     - from the clock tree stage on run b8's views, aims from run t18's rises, chains ordered on the tree, HB1 and HB2 free in hold repair, hold margin 20 ps; the first detailed route stopped at DRT-0222 on 27 placement repair buffers that the scan order had left without loads, which the global route stage now removes; 2,392 + 93 hold buffers (run t19: 3,709 + 814); routed again from the global route, 0 violations in 28 minutes; ``eco`` stage (setup +8.2 ps, hold +15.6 ps on its extraction), GDS and views; sign-off timing only (``--only timing``): setup -2.5 ps at one endpoint (``wr_ready`` to ``u_stream_out/credit[2]``), 2 pins at 324.9 ps of slew against 320, hold +15.6 ps at FF; full sign-off not run
+     - from the clock tree stage on run b8's views, aims from run t18's rises, chains ordered on the tree, HB1 and HB2 free in hold repair, hold margin 20 ps; the first detailed route stopped at DRT-0222 on 27 placement repair buffers that the scan order had left without loads, which the global route stage now removes; 2,392 + 238 hold buffers (run t19: 3,709 + 814; the global route's log line says 93, the last of its repair's three passes); routed again from the global route, 0 violations in 28 minutes; ``eco`` stage (setup +8.2 ps, hold +15.6 ps on its extraction), GDS and views; sign-off timing only (``--only timing``): setup -2.5 ps at one endpoint (``wr_ready`` to ``u_stream_out/credit[2]``), 2 pins at 324.9 ps of slew against 320, hold +15.6 ps at FF; full sign-off not run (the causes are mended in run t21)
      - +0.015 (global route, flow)
      - 0.000
      - +0.020 (FF, global route, flow)
@@ -418,3 +418,25 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 30,150 synthesized
      - not measured
      - :doc:`pe_cluster_hold`
+   * - t21
+     - npu_tile
+     - t20's route again from the ``eco`` stage, which now reads the SDC after levelling, so that port budgets count from the register that sign-off takes as reference (run t20 timed them 15 ps early), and buffers the slew misses that ``repair_design`` leaves (one net, 1 buffer); ``eco`` stage setup +8.0 ps at SS, hold +15.5 ps at FF; GDS, views and sign-off (``--record``): SIGNOFF PASS, 29 checks; flat timing, ``scripts/measure.py``, scan flush and floorplan check pass
+     - +0.008 (func SS, sign-off); flat +0.008
+     - 0 (sign-off)
+     - +0.015 (FF, sign-off); flat +0.002
+     - 0
+     - 0 router, DRC and LVS pass; static drop 0.99% VDD, 1.37% VSS
+     - 30,150 / 36,209 placed cells in the final layout
+     - 72.7% final
+     - :doc:`pe_cluster_hold`
+   * - r12
+     - both
+     - release run (``make signoff SIGNOFF_FLAGS=--release``, clean working tree at ``4e793c8``, build folder of runs b8 and t21, every stage up to date): sign-off with the release bars, SIGNOFF PASS at both levels (29 and 30 checks, record checks pass), every own script passes; exit 0 in 1 hour 5 minutes
+     - +0.013 (b8), +0.008 (t21); flat +0.008
+     - 0 (sign-off)
+     - +0.003 (b8), +0.015 (t21); flat +0.002
+     - 0
+     - 0 router, DRC and LVS pass at both levels
+     - 57,352 / 59,446; 30,150 / 36,209
+     - 58.70%; 72.7% final
+     - :doc:`release_1_2`

@@ -1,5 +1,5 @@
-Partition hold cells (runs b8a, b8b and b8)
-===========================================
+Partition hold cells (runs b8a, b8b, b8, t20 and t21)
+=====================================================
 
 Release 1.1's partition (run b7) holds 13,649 hold buffers, 19% of its 71,562
 standard cells: 10,624 from the clock tree stage and 3,025 from the global
@@ -217,7 +217,7 @@ routing took 11.6 ps of the 15 ps margin; the next endpoint reads +9.0 ps.
      - +0.013 / +0.003 ns
    * - static drop
      - 0.24% VDD, 0.33% VSS
-     - 0.33%
+     - 0.24% VDD, 0.33% VSS
 
 The hold cells are cut to 11% of run b7's in count and in area, and those on
 scan hops by 93%. The chains grew by 9,560 um of flop-to-flop distance.
@@ -261,6 +261,11 @@ hold repair; its hold margin stays 20 ps.
    [INFO RSZ-0032] Inserted 2392 hold buffers.   (clock tree stage; run t19: 3,709)
    [INFO RSZ-0032] Inserted 93 hold buffers.     (global route; run t19: 814)
 
+The global route's ``RSZ-0032`` line counts only the last of its hold
+repair's three passes (its table's buffer column starts again at each):
+the database holds 238 hold buffers from that stage (``hold12910`` to
+``hold13151``), so run t20 took 2,392 + 238.
+
 The clock tree stage ended at -10.3 ps of setup on ``scan_out[2]`` and the
 global route at +15.0 ps (its 15 ps margin) and +20.0 ps of hold at FF. The
 first detailed route stopped at once on ``DRT-0222`` (pin not visited by any
@@ -296,3 +301,127 @@ read setup -2.5 ps at SS at one endpoint (``wr_ready`` to
 ``u_stream_out/credit[2]``), two pins of ``u_stream_out`` at 324.9 ps of slew
 against 320 ps, and hold +15.6 ps at FF. The full sign-off, flat timing and
 ``scripts/measure.py`` have not run on run t20.
+
+Tile eco stage again (run t21)
+------------------------------
+
+Both misses of run t20 came from its ``eco`` stage:
+
+* The stage timed the port budgets against the reference register that the
+  written SDC names (``u_reduce/result_half[3][1]``, chosen by
+  ``at_mean_arrival`` at the clock tree stage), 488.8 ps at SS after
+  levelling. Sign-off picks the register nearest the mean on the final
+  layout (``u_reduce/sum[1][5]``, 504.0 ps), so the input paths had 15 ps
+  less than the stage saw. A probe on run t20's final database with
+  sign-off's parasitics read +8.2 ps with the written SDC and -2.3 ps once
+  the SDC was read again (sign-off: -2.5 ps).
+* ``repair_design`` estimates the nets that it edits without wires
+  (``EST-0027``) and left one net over the slew limit: a scan flop's QN
+  (``SDFHx1``) driving 21 fF of wire to two gates 40 um away.
+
+The ``eco`` stage (``flow/npu_tile/eco_edits.tcl``) now reads the level's
+SDC and ``func.sdc`` again after levelling and the port moves, as the clock
+tree stage does, and after ``repair_design`` puts a buffer beside the driver
+of each net that still has a pin over its slew limit on the extracted wires,
+for the loads more than 10 um away. Run t21 is run t20's route taken again
+from the ``eco`` stage:
+
+::
+
+   ECO: slew miss on u_stream_out/_0259_, 2 loads beyond 10 um now behind eco_slew
+   ECO: after: 0 slew and 0 capacitance violations
+   ECO: after: slow corner setup WNS 8.0 ps, hold WNS 38.7 ps
+   ECO: after: fast corner setup WNS 203.9 ps, hold WNS 15.5 ps
+
+Its setup repair started at -2.6 ps on ``u_stream_out/credit[2]`` and ended
+at +9.3 ps with 8 cells resized, before the reroute.
+
+Sign-off (``signoff run --record``, 2026-12-24) ends SIGNOFF PASS with 29
+checks: setup +0.008 ns (func SS), hold +0.015 ns (FF), worst slew 272.7 ps
+against 320, port-register spread 33.7 ps (at most 46.85), clock slew 32.6
+ps at TT (at most 60), static drop 0.99% VDD and 1.37% VSS, DRC and LVS
+pass. Flat timing (``scripts/flat_timing.py --top-out``) on run b8 and run
+t21:
+
+::
+
+   flat_timing: mode   corner  setup WNS  setup TNS  failing  hold WNS  hold THS  failing unconstrained
+   flat_timing: func   slow        0.008      0.000        0     0.002     0.000        0             0
+   flat_timing: func   fast        0.215      0.000        0     0.003     0.000        0             0
+   flat_timing: shift  slow        0.840      0.000        0     0.002     0.000        0             0
+   flat_timing: shift  fast        0.892      0.000        0     0.003     0.000        0             0
+
+``scripts/measure.py`` on run t21: the tile's registers at 504.0 ps mean
+insertion at SS (at most 650), the partitions' flops +0.6 ps from them
+(within 15) and ``cfg_clk`` -4.3 ps (within 20). ``scripts/scan_shift.py``
+passes all 8 chains on the final netlists, and ``scripts/check_floorplan.py``
+passes. The layout picture is ``img/npu_tile_final.png``.
+
+``scripts/hold_cells.py`` on run t21 (FF, mode shift; power shares of the
+instance table's 14.43 mW of standard cells, since the partitions and SRAMs
+are not cells of this level):
+
+::
+
+   scan hop                   1,765  128.7 um2
+   scan port                      9    0.6
+   SRAM input                     6    0.4
+   from input port              343   25.0
+   inside                        67    4.9
+   mixed (inside + scan hop)    443   32.3
+   all hold buffers           2,633  191.9 um2, 3.93% of cell area, 1.17% of cell power
+   hold buffer cells: HB2xp67 2,627, BUFx2 5, HB1xp67 1
+   hops within a leaf 3,841 (0.49 buffers each), between leaves 455 (0.69 each)
+
+Of the tile's cells added after synthesis (9,393 against run t19's 11,249),
+852 are clock tree cells, 2,633 hold buffers and 5,904 setup and design
+repair.
+
+.. list-table:: Tile before and after (sign-off figures; power at TT on the peak workload)
+   :header-rows: 1
+
+   * - figure
+     - t19 (release 1.1)
+     - t21
+   * - hold buffers (clock tree + global route + ``eco``)
+     - 4,530 (3,709 + 814 + 7), 330.2 um2
+     - 2,633 (2,392 + 238 + 3), 191.9 um2
+   * - of them on scan hops (with shared nets)
+     - 3,141
+     - 2,208
+   * - hold buffer cells
+     - ``BUFx2`` 4,530
+     - ``HB2xp67`` 2,627, ``BUFx2`` 5, ``HB1xp67`` 1
+   * - standard cells, synthesized / final
+     - 30,150 / 38,065
+     - 30,150 / 36,209
+   * - final utilization
+     - 72.90%
+     - 72.75%
+   * - cell area
+     - 5,048.2 um2
+     - 4,880.0 um2
+   * - power / leakage (each partition at its own run's figure)
+     - 194.94 mW / 1.053 mW
+     - 193.21 mW / 1.052 mW
+   * - scan hops on one leaf / between leaves
+     - 2,373 / 1,923
+     - 3,841 / 455
+   * - scan wire, flop to flop (Manhattan)
+     - 9,547 um
+     - 12,077 um
+   * - scan wire, routed (scan-only nets + QN nets)
+     - 8,669 + 33,520 um
+     - 7,957 + 34,940 um
+   * - setup / hold at sign-off
+     - +0.005 / +0.015 ns
+     - +0.008 / +0.015 ns
+   * - flat setup / hold (both levels)
+     - +0.005 / +0.001 ns (b7 with t19)
+     - +0.008 / +0.002 ns (b8 with t21)
+   * - static drop
+     - 0.99% VDD, 1.42% VSS
+     - 0.99% VDD, 1.37% VSS
+
+The tile's utilization counts the SRAM macros' area, so the 1,854 fewer
+cells move it by only 0.15 points.

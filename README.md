@@ -8,25 +8,24 @@ the fabric streams and an AXI4-Lite register port, and places the partition
 `pe_cluster` (a 4 x 4 row-stationary PE array with its outlier lanes and
 filter, correction and list SRAMs) four times.
 
-![npu_tile routed, with the four pe_cluster partitions along the north edge (run t19)](runs/img/npu_tile_final.png)
+![npu_tile routed, with the four pe_cluster partitions along the north edge (run t21)](runs/img/npu_tile_final.png)
 
-**Release 1.1 is made (commit `461c8c3`, tag `v1.1`, `doc/release.rst`).**
-One `make signoff SIGNOFF_FLAGS=--release` ran from a clean working tree at
-`bde59a6`, whose flow is release 1.1's (`461c8c3` adds only run t18's
-figures to `runs/signoff.csv`, and landed before the tile's sign-off read
-them), with the build folder of run t18, so that only the stages whose
-inputs had changed ran again: the tile from its clock tree stage (run t19),
-and every check. It exits 0. Both levels end SIGNOFF PASS with the
-release bars: the partition `pe_cluster` in run b7 (29 checks; its layout
-and views are release 1.0's) and the top `npu_tile` in run t19 (30 checks).
-Flat timing across both levels and the scan shift, four-state, floorplan and
-measurement scripts pass. The tile's clock trunk to the four partitions and
-the `cfg_clk` root are now designed spines on M6 and M7, and the tile's
-`eco` stage, which repairs slew, setup and hold on the extracted wires and
-reroutes only the changed nets, first levels the partitions' flops and
-`cfg_clk` with the tile's registers there: +0.9 and -0.4 ps at
-SS against the specification's 15 and 20 ps (release 1.0: +48.6 and +26.7
-ps; `runs/npu_tile_spine.rst`). Each figure below names the run that made it
+**Release 1.2 is made (tag `v1.2`, `doc/release.rst`).** One
+`make signoff SIGNOFF_FLAGS=--release` ran from a clean working tree at
+`4e793c8` with the build folder of runs b8 and t21, so that every
+stage was taken as it stood and every check ran again. It exits 0. Both
+levels end SIGNOFF PASS with the release bars: the partition `pe_cluster`
+in run b8 and the top `npu_tile` in run t21. Flat timing across both levels
+and the scan shift, four-state, floorplan and measurement scripts pass.
+Release 1.2 recovers the partition's hold buffers: its flow orders each
+scan chain on the built clock tree before hold repair, frees the kit's
+`HB1xp67` and `HB2xp67` delay cells in the hold-repair sessions only, and
+puts 15 ps of hold margin on every path with 6 ps more on the crossbar
+inputs, in place of 20 ps everywhere. The partition holds 1,526 hold
+buffers instead of 13,649 (59,446 standard cells instead of 71,562, 58.70%
+final utilization instead of 63.86%), and the tile 2,633 instead of 4,530
+(`runs/pe_cluster_hold.rst`). The partition's RTL, synthesis, placement and
+outline are release 1.1's. Each figure below names the run that made it
 (see `runs/`). CI (`make -j 3 ci`) runs on every landing.
 
 The RTL is frozen at commit `7ca2861`. From then on, an RTL change needs a
@@ -35,39 +34,41 @@ specification (section RTL freeze) lists each one since, the latest being
 the wiring of the partitions' scan chains and the packed arrays of
 `reduce_tree` (commit `e72fa46`).
 
-The figures below come from the release run started at commit `bde59a6` (runs b7 and
-t19) unless the run column names another run.
+The figures below come from the release run started at commit `4e793c8` (runs b8 and
+t21) unless the run column names another run.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, reference 3x3 layer | 54.4 MACs/cycle or more | 60.92 (seed 1), 60.42 (seed 2) | bench `workload` | met |
-| setup and hold, pe_cluster, both modes, SS/TT/FF, extracted | no negative slack | setup +0.017 ns (func SS), hold +0.013 ns (FF) | b7, `signoff run` | met |
-| setup and hold, npu_tile, both modes, SS/TT/FF, extracted | no negative slack | setup +0.005 ns, output setup +0.005 ns (func SS), hold +0.015 ns (FF) | t19, `signoff run` | met |
-| flat timing across both levels | no negative slack | setup +0.005 ns (func SS), hold +0.001 ns (FF, both modes) | t19, `scripts/flat_timing.py` | met |
+| setup and hold, pe_cluster, both modes, SS/TT/FF, extracted | no negative slack | setup +0.013 ns (func SS), hold +0.003 ns (FF) | b8, `signoff run` | met |
+| partition hold at FF against the flat loss (issue target of release 1.2: at or above the loss, 6 ps in the specification) | 6.0 ps as one figure | +3.4 ps (one scan hop; scan hops lose 0.03 ps flat; next endpoint +9.0 ps) | b8, `signoff run` | missed as one figure, see the open list |
+| partition hold cells (release 1.2) | a third of run b7's 13,649 in count and area; scan-hop cells cut by three quarters | 1,526 (11%), 111.2 um2 (11%); scan hops 12,972 to 894 (-93%) | b8, `scripts/hold_cells.py` | met |
+| setup and hold, npu_tile, both modes, SS/TT/FF, extracted | no negative slack | setup +0.008 ns (func SS, outputs included), hold +0.015 ns (FF) | t21, `signoff run` | met |
+| flat timing across both levels | no negative slack | setup +0.008 ns (func SS), hold +0.002 ns (SS and FF, both modes) | b8 with t21, `scripts/flat_timing.py` | met |
 | placed WNS at SS, pe_cluster | -0.047 ns or better | 0.000 ns | b4 (b5 keeps its placement), `make report-pe_cluster` | met |
-| placed WNS at SS, npu_tile | -0.047 ns or better | -0.010 ns with the flow's SDC and in mode func | placement of t11, which t15, t18 and t19 keep; `flow/report.tcl` on `3_place`, 2026-12-24 | met |
-| partition utilization (after placement) | 56% | 55.76% (63.86% in the final layout) | b5, `scripts/measure.py` | met |
+| placed WNS at SS, npu_tile | -0.047 ns or better | -0.010 ns with the flow's SDC and in mode func | placement of t11, which t15 and t18 to t21 keep; `flow/report.tcl` on `3_place`, 2026-12-24 | met |
+| partition utilization (after placement) | 56% | 55.76% (58.70% in the final layout; release 1.1: 63.86%) | b5 (b8 keeps its placement), `scripts/measure.py` | met |
 | partition outline | 1.2:1 | 1.198:1 (145.584 x 121.5 um) | b5 | met |
-| channels between partitions | 12 um or less | 4.32 um | t19, `scripts/measure.py` | met |
+| channels between partitions | 12 um or less | 4.32 um | t21, `scripts/measure.py` | met |
 | SLVT share, each level | 32% or less | 0% (LVT and RVT only) | b5, t11 | met |
-| static IR drop at 1.25 x peak, pe_cluster | 0.5% | 0.24% VDD, 0.33% VSS | b7 | met |
-| static IR drop at 1.25 x peak, npu_tile | 1.9% | 0.99% VDD, 1.42% VSS | t19 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | pe_cluster none over (worst 237 ps); npu_tile none over (worst 293 ps) | b7; t19 | met |
-| port-register skew and clock slew, npu_tile | 46.85 ps, 60 ps at TT | 30.2 ps, 26.3 ps (release 1.0: 36.1 ps, 47.1 ps) | t19, `signoff run` | met |
-| tile `core_clk` register insertion at SS (specification, Clock tree) | 650 ps or less | 539.4 ps (run t15: 515.3 ps) | t19, `scripts/measure.py` | met |
-| partition flops against the tile's registers at SS | within 15 ps | +0.9 ps (run t15: +48.6 ps) | t19, `scripts/measure.py` | met |
-| `cfg_clk` against `core_clk` registers at SS | within 20 ps | -0.4 ps (run t15: +26.7 ps) | t19, `scripts/measure.py` | met |
-| DRC, LVS, pe_cluster | clean | pass (sampled windows) | b7 | met |
-| DRC, LVS, npu_tile | clean | pass (sampled windows) | t19 | met |
-| equivalence and RTL proof, both levels | pass | pass | b7, t19 | met |
-| scan chains | every chain shifts | 4 of 4 partition chains and 8 of 8 tile chains pass on the final netlists | b7, t19, `scripts/scan_shift.py` | met |
+| static IR drop at 1.25 x peak, pe_cluster | 0.5% | 0.24% VDD, 0.33% VSS | b8 | met |
+| static IR drop at 1.25 x peak, npu_tile | 1.9% | 0.99% VDD, 1.37% VSS | t21 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | pe_cluster none over (worst 239 ps); npu_tile none over (worst 273 ps) | b8; t21 | met |
+| port-register skew and clock slew, npu_tile | 46.85 ps, 60 ps at TT | 33.7 ps, 32.6 ps (release 1.1: 30.2 ps, 26.3 ps) | t21, `signoff run` | met |
+| tile `core_clk` register insertion at SS (specification, Clock tree) | 650 ps or less | 504.0 ps (release 1.1: 539.4 ps) | t21, `scripts/measure.py` | met |
+| partition flops against the tile's registers at SS | within 15 ps | +0.6 ps (release 1.1: +0.9 ps) | t21, `scripts/measure.py` | met |
+| `cfg_clk` against `core_clk` registers at SS | within 20 ps | -4.3 ps (release 1.1: -0.4 ps) | t21, `scripts/measure.py` | met |
+| DRC, LVS, pe_cluster | clean | pass (sampled windows) | b8 | met |
+| DRC, LVS, npu_tile | clean | pass (sampled windows) | t21 | met |
+| equivalence and RTL proof, both levels | pass | pass | b8, t21 | met |
+| scan chains | every chain shifts | 4 of 4 partition chains and 8 of 8 tile chains pass on the final netlists | b8, t21, `scripts/scan_shift.py` | met |
 | bank read reach | 240 um (derived, DR-15) | 154.1 um | t11, `scripts/check_floorplan.py` | met |
 | cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,352 synthesized | b5 | within bound, far above the estimate |
 | cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 30,150 synthesized | t11 | within bound, above the estimate |
 | mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) at the tile | t11, `signoff run` | met |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | t11, `signoff run` | met |
-| power at the peak workload, pe_cluster | | 39.06 mW (typical corner) | b7 | reported |
-| power at the peak workload, npu_tile | | 194.9 mW (typical corner, each partition at its own 39.06 mW) | t19 | reported |
+| power at the peak workload, pe_cluster | | 38.69 mW, leakage 0.563 mW (typical corner; release 1.1: 39.06 mW) | b8 | reported |
+| power at the peak workload, npu_tile | | 193.2 mW (typical corner, each partition at its own 38.69 mW; release 1.1: 194.9 mW) | t21 | reported |
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
 views with a 10% derate, so they are estimates. The top's figures rest on the
@@ -75,11 +76,12 @@ partition's views, so they are estimates too.
 
 Open, plainly:
 
-* In release 1.1 the clock tree stage's aims rested on run t15's rises, so
-  the `eco` stage gave each partition pin a delay buffer of about 35 ps. The
-  flow now aims with run t18's rises (registers +60 ps, partitions -25 ps,
-  `cfg_clk` 16 ps ahead on the global route); no tile run has finished with
-  them yet.
+* The clock tree stage aims with run t18's rises (registers +60 ps,
+  partitions -25 ps, `cfg_clk` 16 ps ahead on the global route). In run t21
+  the `eco` stage found the partitions' flops +9.7 ps and `cfg_clk` -2.8 ps
+  from the tile's registers and trimmed them by resizing three delay
+  buffers, with no delay buffer at the partition pins. The aims still rest
+  on one earlier run's rises, not on a model of the route.
 * The global router's estimate does not read the spines' designed guides (a
   probe of run t18's global route database read no wire capacitance on the
   spine nets), so timing between the global route and the `eco` stage sees
@@ -91,7 +93,7 @@ Open, plainly:
 * The `eco` stage's detailed route writes every net of the tile back, not
   only the rerouted ones (their wire data differs by a few nm a net), so the
   stage's result rests on sign-off's routing, DRC and LVS checks of the
-  finished database, which pass in runs t14, t15, t18 and t19.
+  finished database, which pass in runs t14, t15, t18, t19 and t21.
 * Sign-off's mutation check lists four surviving mutants at the tile and
   five at the partition. No test was added: eight change nothing that the
   specification defines, and one only adds 2 to 10 cycles to a layer, which
@@ -106,18 +108,21 @@ Open, plainly:
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
   need partial sums kept across channel groups and double-buffered windows,
   which are not built.
-* Release 1.2 is not made. Its partition flow (chains ordered on the built
-  clock tree, `HB1xp67` and `HB2xp67` free in hold repair, a 15 ps hold
-  margin and 6 ps more on the crossbar inputs) is signed off in run b8:
-  SIGNOFF PASS, 1,526 hold buffers against run b7's 13,649, 58.70% final
-  utilization against 63.86%, 38.69 mW against 39.06 mW
-  (`runs/pe_cluster_hold.rst`). The tile has not yet been run to sign-off
-  on run b8's views, so the table above is still release 1.1's, and
-  `make signoff` now rebuilds the tile from its clock tree stage.
-* Run b8's sign-off hold at FF is +3.4 ps, on one scan hop into a chain's
-  last flop, below the 6.0 ps that the crossbar inputs lose in flat timing
-  (every other endpoint reads +9.0 ps or more). Paths inside and scan hops
-  lose at most 0.05 ps flat (specification, Sizes and margins).
+* Release 1.2's hold target for the partition is missed as one figure:
+  run b8's sign-off hold at FF is +3.4 ps, on one scan hop into the kept
+  last flop of chain 0, where routing took 11.6 ps of the 15 ps margin;
+  every other endpoint reads +9.0 ps or more. Scan hops and paths inside
+  lose at most 0.05 ps in flat timing, and the crossbar inputs, which lose
+  6.0 ps, carry 6 ps more margin; read as one figure against the largest
+  flat loss (6.0 ps, specification, Sizes and margins), the target is
+  missed by 2.6 ps. Three attempts: a margin of 10 ps (run b8b, +2.4 ps), a
+  margin of 15 ps (run b8, +3.4 ps), and a hold repair at 7 ps in an `eco`
+  stage on the partition's extracted wires, whose detailed route ran over
+  25 minutes and was stopped. Flat hold is +0.002 ns at every corner and
+  mode.
+* The hold repair's `RSZ-0032` line counts only its last pass: in run
+  t20's global route (which run t21 keeps) it says 93 where the database holds 238 of that
+  stage's hold buffers. `scripts/hold_cells.py` counts the database.
 * The bound check on the correction port (every folded correction equal to
   a shadow of the correction SRAM) exists only outside the repository,
   because sign-off refuses a `bind` into the design from the testbench. The
