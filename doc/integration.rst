@@ -9,9 +9,9 @@ pins, and feed its supply from the package bumps.
 
 Both levels sign off: partition run |fig-partition-run| and tile run
 |fig-tile-run| end SIGNOFF PASS with the release bars, from one ``make
-signoff`` of release 1.0 on a new checkout. They repeat runs b6 and t14
-figure for figure. Two of the specification's clock-spread targets are
-missed (see Known limits). Every figure below names the run that made it.
+signoff`` of release 1.2, whose record checks show that it repeats the
+runs' own sign-offs. The specification's clock-spread targets are met
+(section Clocks). Every figure below names the run that made it.
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
 views with a 10% derate, and the tile's figures rest on the partition's
@@ -556,36 +556,35 @@ timed the scan enable's transitions in neither mode, because its shift mode
 held ``scan_en`` at 1. The closure run times them in mode ``shift`` and gives
 |fig-shift-scan-en|.
 
-The partitions' flops stand 48.6 ps and the ``cfg_clk`` registers 26.7 ps
-after the ``core_clk`` registers of the tile after routing (run t14, with run
-t12's clock trees), against the specification's 15 and 20 ps, so the
-paths between them carry that skew. Sign-off and the flat timing pass with
-it.
+On the routed tile the partitions' flops stand +0.6 ps and the ``cfg_clk``
+registers -4.3 ps from the tile's ``core_clk`` registers at SS (run t21,
+``scripts/measure.py``), within the specification's 15 and 20 ps. Release
+1.0 (run t14) had +48.6 and +26.7 ps.
 
-.. |fig-partition-run| replace:: b7
-.. |fig-tile-run| replace:: t15
+.. |fig-partition-run| replace:: b8
+.. |fig-tile-run| replace:: t21
 .. |fig-vdd-feed-points| replace:: 192 (four a bump)
 .. |fig-vss-feed-points| replace:: 132 (four a bump)
 .. |fig-pad-straps| replace:: four M9 straps of 1.8 um at a 4 um pitch
-.. |fig-tile-power| replace:: 194.9 mW (run t14, typical corner)
-.. |fig-partition-power| replace:: 39.06 mW (run b6, typical corner)
-.. |fig-tile-ir| replace:: 0.93% on VDD and 1.39% on VSS (run t14, within the 1.9% share)
-.. |fig-partition-ir| replace:: 0.24% on VDD and 0.33% on VSS (run b6, within the 0.5% share)
-.. |fig-core-insertion| replace:: 482.4 ps mean at SS (run t14, sign-off's clock arrival; 515.3 ps with the late derate, scripts/measure.py)
-.. |fig-cfg-insertion| replace:: 510.7 ps mean at SS (run t14, sign-off's clock arrival; 542.0 ps with the late derate)
-.. |fig-partition-pin-arrival| replace:: 260.5 ps mean at SS with the late derate (run t14, scripts/measure.py)
-.. |fig-port-register-spread| replace:: 36.1 ps from the mean at worst (run t14, sign-off clocks check, at most 46.85 ps)
+.. |fig-tile-power| replace:: 193.2 mW (run t21, typical corner, each partition at 38.69 mW)
+.. |fig-partition-power| replace:: 38.69 mW (run b8, typical corner)
+.. |fig-tile-ir| replace:: 0.99% on VDD and 1.37% on VSS (run t21, within the 1.9% share)
+.. |fig-partition-ir| replace:: 0.24% on VDD and 0.33% on VSS (run b8, within the 0.5% share)
+.. |fig-core-insertion| replace:: 471.5 ps mean at SS (run t21, sign-off's clock arrival; 504.0 ps with the late derate, scripts/measure.py)
+.. |fig-cfg-insertion| replace:: 470.8 ps mean at SS (run t21, sign-off's clock arrival; 499.7 ps with the late derate)
+.. |fig-partition-pin-arrival| replace:: 202.0 ps mean at SS with the late derate (run t21, scripts/measure.py)
+.. |fig-port-register-spread| replace:: 33.7 ps from the mean at worst (run t21, sign-off clocks check, at most 46.85 ps)
 .. |fig-chain4-flops| replace:: 1,365
 .. |fig-chain5-flops| replace:: 1,365
 .. |fig-chain6-flops| replace:: 1,364
 .. |fig-chain7-flops| replace:: 206
-.. |fig-scan-shift| replace:: every chain passes on the final netlists (runs b6 and t14)
-.. |fig-tile-setup| replace:: +0.007 ns, output setup +0.010 ns, met (run t14)
-.. |fig-tile-hold| replace:: +0.012 ns, met (run t14)
-.. |fig-flat-timing| replace:: setup +0.007 ns, hold +0.005 ns, met (run t14)
-.. |fig-tile-slew| replace:: none over, worst 268 ps (run t14)
-.. |fig-partition-slew| replace:: none, worst 237 ps (run b6)
-.. |fig-clock-slew| replace:: 47.1 ps at worst at TT (run t14, sign-off clocks check)
-.. |fig-equiv-rtl| replace:: both pass (runs b6 and t14)
+.. |fig-scan-shift| replace:: every chain passes on the final netlists (runs b8 and t21)
+.. |fig-tile-setup| replace:: +0.008 ns over every endpoint, outputs included, met (run t21)
+.. |fig-tile-hold| replace:: +0.015 ns, met (run t21)
+.. |fig-flat-timing| replace:: setup +0.008 ns, hold +0.002 ns, met (runs b8 and t21)
+.. |fig-tile-slew| replace:: none over, worst 273 ps (run t21)
+.. |fig-partition-slew| replace:: none, worst 239 ps (run b8)
+.. |fig-clock-slew| replace:: 32.6 ps at worst at TT (run t21, sign-off clocks check)
+.. |fig-equiv-rtl| replace:: both pass (runs b8 and t21)
 .. |fig-read-register-distance| replace:: 154.1 um, within the 240 um of DR-15 (run t11)
-.. |fig-shift-scan-en| replace:: met at SS and FF in mode shift (run t14)
+.. |fig-shift-scan-en| replace:: met at SS and FF in mode shift (run t21)

@@ -745,7 +745,9 @@ Sizes and margins
        flow's own constraints give the crossbar inputs 6 ps more. The column
        outputs lose up to 64.8 ps flat, from the tile's later capture
        registers and the trunk's derate; the tile's own hold repair covers
-       them on the partition's views
+       them on the partition's views. Run b8 (release 1.2) signs off at
+       +3.4 ps of hold at FF, on one scan hop; flat hold with run t21 is
+       +0.002 ns
    * - placed setup margin
      - 47 ps
      - 5% of the period, with scan flops, clock gates, OCV and uncertainty
