@@ -373,9 +373,50 @@ are not cells of this level):
    hold buffer cells: HB2xp67 2,627, BUFx2 5, HB1xp67 1
    hops within a leaf 3,841 (0.49 buffers each), between leaves 455 (0.69 each)
 
-Of the tile's cells added after synthesis (9,393 against run t19's 11,249),
-852 are clock tree cells, 2,633 hold buffers and 5,904 setup and design
-repair.
+The tile's cells added after synthesis, by ``scripts/hold_cells.py`` (cells
+of the final layout that the synthesized netlist does not hold; taps, fill,
+decap and edge cells left out). Run t19's net growth of 7,915 cells (30,150
+synthesized, 38,065 final) is 11,249 added cells less 3,334 synthesized
+cells that repair removed or replaced; area shares are of each run's cell
+area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - t19 cells
+     - t19 area
+     - t21 cells
+     - t21 area
+   * - clock tree
+     - 862
+     - 133.4 um2 (2.64%)
+     - 852
+     - 132.1 um2 (2.71%)
+   * - hold buffers
+     - 4,530
+     - 330.2 um2 (6.54%)
+     - 2,633
+     - 191.9 um2 (3.93%)
+   * - setup and design repair
+     - 5,854
+     - 572.3 um2 (11.34%)
+     - 5,904
+     - 543.7 um2 (11.14%)
+   * - other
+     - 3
+     - 0.1 um2
+     - 4
+     - 0.2 um2
+   * - all added cells
+     - 11,249
+     - 1,036.0 um2 (20.52%)
+     - 9,393
+     - 868.0 um2 (17.79%)
+
+Run t19's hold buffers by class: scan hop 2,577, scan port 19, SRAM input
+179, from input port 767, inside 419, SRAM input and inside 5, inside and
+scan hop 564.
 
 .. list-table:: Tile before and after (sign-off figures; power at TT on the peak workload)
    :header-rows: 1
