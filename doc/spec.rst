@@ -796,3 +796,53 @@ review finding or a failing test, and its commit names that reason.
        synthesis
 
 Coverage of lines and branches (at least 90%) runs in CI with the mutants.
+
+ECO reg_reset_load (release 1.3)
+--------------------------------
+
+Release 1.3 changes the command rule of ``LAYER_START`` by an ECO on the
+routed tile of release 1.2. The partitions are release 1.2's.
+
+In release 1.2 the register block keeps its own record that an accepted load
+targets a filter SRAM or a lane list, and ``LAYER_START`` is refused while
+``LOAD_BUSY`` reads 1 with that record set. A register reset clears the
+record, while the load goes on in the core domain and ``LOAD_BUSY`` stays 1,
+so a ``LAYER_START`` written before the load ends is accepted. The layer then
+runs while the load writes. A filter read that meets a load write is lost,
+and a lane list load replaces the list under the running lanes.
+
+Change
+~~~~~~
+
+The read-stream unit latches the load's target at its start, in the core
+domain, and holds it until the next load starts. A register reset never
+clears it. The unit now gives the register block one more level, high while
+a load runs whose latched target is not the global buffer. ``LAYER_START``
+is refused while that level is high, or while a load to a filter SRAM or lane
+list is pending, as the register block's own record still says. A pending
+command never survives a register reset, because the toggles are reset on
+both sides, so the record that the reset clears is needed only in the cycle
+before the core takes the command.
+
+The level is the core register ``busy`` and the latched ``target``, so the
+fix adds no register. It is a path from ``core_clk`` to ``cfg_clk`` like
+``LOAD_BUSY`` itself, single-cycle and without a synchronizer, as section
+Clocks and resets gives for every such path.
+
+Behaviour
+~~~~~~~~~
+
+After a register reset during a load into a filter SRAM or lane list, a
+``LAYER_START`` written before ``LOAD_BUSY`` reads 0 is refused. The write
+gets SLVERR, ``START_ERROR`` is set, ``LAYER_BUSY`` stays 0 and no layer
+starts. The load finishes on the configuration that it latched, ``LOAD_DONE``
+reads 1, and a ``LAYER_START`` written after ``LOAD_BUSY`` reads 0 is
+accepted and runs the layer on the loaded filters and lists.
+
+The layer is refused rather than held until the load ends. Refusal is the
+rule that applies to the same request without a register reset, so software
+sees one rule. A held start would need a register that survives the register
+reset in the core domain, and a second way to start a layer.
+
+Nothing else changes. With no register reset during a partition load, every
+command is accepted or refused exactly as in release 1.2.

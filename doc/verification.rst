@@ -256,6 +256,21 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        loaded in two parts, and a load and a drain that wrap around the end
        of the buffer.
 
+Release 1.3 adds one case to the end of the ``cfg_reset`` run with ECO
+reg_reset_load. The locked testbench stays as it is, and the case is a patch
+of added lines that make applies to a copy of the testbench
+(``make eco-bench``). The case overwrites the filter image of partition 0
+and the ofmap words of ``small`` with random data, starts the real filter
+load of partition 0 and holds the read stream after four of its nine beats.
+A register reset is then applied and released. A ``LAYER_START`` written
+while ``LOAD_BUSY`` still reads 1 must get SLVERR and set ``START_ERROR``, and
+``LAYER_BUSY`` and ``LAYER_DONE`` must stay 0 while the load is held for 300
+more cycles. Once the load ends with ``LOAD_DONE``, a ``LAYER_START`` must be
+accepted and the drained ofmap must match the model. On release 1.2's RTL the
+run fails at the SLVERR check (``make eco-bench-fails``), and
+``make eco-test-patch-check`` fails if the patch changes or removes a line of
+the locked testbench.
+
 Note that ``cfg_clk`` has only one phase relation to ``core_clk``, so a
 register write always lands on the same ``core_clk`` phase. The ``phases``
 run therefore varies the delay before each start and the length of each
