@@ -405,6 +405,50 @@ Further weaknesses seen while checking these survivors:
 * The partition's mutant score, 90% against the 85% bar, is three survivors
   of 30, so one more survivor in the draw would fail it.
 
+Correction port check
+---------------------
+
+``make bench`` builds the testbench a second time in ``build/bind/``, with
+the checker ``tests/bind/correction_check.sv`` bound into every
+``pe_cluster`` instance by ``tests/bind/correction_bind.sv``, and runs every
+bench run on that build after the plain runs. This build runs on the RTL
+only, because the sign-off bench also runs on netlists and takes no bind.
+
+The checker keeps a shadow of the correction SRAM, written from the SRAM's
+write port, and notes each read that the port grants. The wrapper returns the
+word one cycle after the grant, which is the cycle in which ``column_fold``
+takes it from ``read_data`` into its register bank. In that cycle the
+checker reports a miss with ``$error`` when one of these fails:
+
+* the fold takes a word exactly in the cycle after each granted read,
+* the address lies in the layer (address bits [5:3], the pair, are at most
+  ``kpairs``),
+* the word was written after the last ``win_clear`` or reset and has not
+  been read since,
+* the address is the step tag and slot of the fold's bank that takes the
+  word,
+* the fold's ``read_data`` equals the shadow's word.
+
+The first miss stops the run. At the end each instance prints
+``correction check <instance>: N reads checked, M misses``. A run passes
+when it prints ``BENCH PASS``, no ``%Error`` line, and a non-zero count with
+no miss for all four partitions. In the twelve runs each partition checks
+from 96 reads (``formats``) to 30,056 (``phases``). Note that a fault behind
+``read_data``, in the fold's register bank or its adders, is left to the
+output comparison.
+
+``make bench-bind-fault`` applies ``tests/cases/correction_check_fault.patch``
+to a copy of ``rtl/`` in ``build/bind/fault/``. The patch inverts bit 0 of
+every correction that ``column_fold`` takes. The target builds that copy
+with the checker, runs ``+test=outliers``, and passes only when the
+checker's data miss is the first failure in the log. It reports::
+
+    [825000] %Error: correction_check.sv:89: Assertion failed in npu_tile_tb.dut.u_cluster1.u_correction_check: correction check: fold took 0x0002a5d1 from address 0x00, shadow holds 0x0002a5d0
+
+Without the checker, the same fault fails only two of the twelve runs
+(``workload`` with seed 1 and ``formats``, on an ofmap word), because a sum
+that is off by one rarely moves a requantized output.
+
 Four-state check
 ----------------
 

@@ -5,6 +5,7 @@ LEVELS = pe_cluster npu_tile
 BENCH_SOURCES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv)) \
                 $(sort $(wildcard rtl/tile/*.sv)) $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v) \
                 $(wildcard tb/*.sv)
+BIND_SOURCES = tests/bind/correction_check.sv tests/bind/correction_bind.sv
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/npu_tile.json'))['bench']['plusargs']))")
 
 # Regenerate the testbench cases from the model
@@ -15,7 +16,7 @@ cases:
 
 # Build the testbench and run every run of it on the RTL
 .PHONY: bench
-bench: build/bench/obj/npu_tile_tb
+bench: build/bench/obj/npu_tile_tb build/bind/obj/npu_tile_tb
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=build/bench/$$(echo $$run | tr ',+=' '_  ' | tr -d ' ').log; \
@@ -23,12 +24,50 @@ bench: build/bench/obj/npu_tile_tb
 	  if tail -n 5 $$log | grep -q '^BENCH PASS'; then echo "bench: $$args passed"; \
 	  else echo "bench: $$args FAILED, see $$log"; exit 1; fi; \
 	done
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=build/bind/$$(echo $$run | tr ',+=' '_  ' | tr -d ' ').log; \
+	  build/bind/obj/npu_tile_tb $$args +period_ns=0.937 > $$log 2>&1; \
+	  checked=$$(grep -c -E '^correction check .*: [1-9][0-9]* reads checked, 0 misses$$' $$log); \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log && [ "$$checked" = 4 ]; then \
+	    counts=$$(sed -n 's/^correction check .*: \([0-9]*\) reads checked.*/\1/p' $$log | paste -s -d ' '); \
+	    echo "bench bind: $$args passed, reads checked in the four partitions: $$counts"; \
+	  else echo "bench bind: $$args FAILED, see $$log"; exit 1; fi; \
+	done
 
 build/bench/obj/npu_tile_tb: $(BENCH_SOURCES)
 	@mkdir -p build/bench
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module npu_tile_tb \
 	  -j 4 --Mdir build/bench/obj -o npu_tile_tb $(BENCH_SOURCES) > build/bench/build.log 2>&1 \
 	  || (tail -n 20 build/bench/build.log; exit 1)
+
+# The same testbench with the correction port check bound into every partition
+build/bind/obj/npu_tile_tb: $(BENCH_SOURCES) $(BIND_SOURCES)
+	@mkdir -p build/bind
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module npu_tile_tb \
+	  -j 4 --Mdir build/bind/obj -o npu_tile_tb $(BENCH_SOURCES) $(BIND_SOURCES) > build/bind/build.log 2>&1 \
+	  || (tail -n 20 build/bind/build.log; exit 1)
+
+# Show that the correction port check catches a corrupted correction
+# The run passes only when the check's own error is the first failure in the log.
+.PHONY: bench-bind-fault
+bench-bind-fault: $(BENCH_SOURCES) $(BIND_SOURCES) tests/cases/correction_check_fault.patch
+	@rm -rf build/bind/fault
+	@mkdir -p build/bind/fault
+	cp -r rtl build/bind/fault/rtl
+	patch -p1 -d build/bind/fault < tests/cases/correction_check_fault.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module npu_tile_tb \
+	  -j 4 --Mdir build/bind/fault/obj -o npu_tile_tb $(subst rtl/,build/bind/fault/rtl/,$(BENCH_SOURCES)) \
+	  $(BIND_SOURCES) > build/bind/fault/build.log 2>&1 || (tail -n 20 build/bind/fault/build.log; exit 1)
+	@log=build/bind/fault/test_outliers.log; \
+	build/bind/fault/obj/npu_tile_tb +test=outliers +period_ns=0.937 > $$log 2>&1; \
+	first=$$(grep -m 1 -E '%Error|BENCH (PASS|FAIL)' $$log); \
+	case "$$first" in \
+	  *"Assertion failed in npu_tile_tb.dut.u_cluster"*"correction check: fold took"*) \
+	    echo "bench-bind-fault: caught: $$first";; \
+	  *) echo "bench-bind-fault: the correction check did not report the fault first, see $$log"; \
+	     echo "bench-bind-fault: first failure: $${first:-none}"; exit 1;; \
+	esac
 
 # Compare the locked limits
 .PHONY: lock

@@ -123,11 +123,6 @@ Open, plainly:
 * The hold repair's `RSZ-0032` line counts only its last pass: in run
   t20's global route (which run t21 keeps) it says 93 where the database holds 238 of that
   stage's hold buffers. `scripts/hold_cells.py` counts the database.
-* The bound check on the correction port (every folded correction equal to
-  a shadow of the correction SRAM) exists only outside the repository,
-  because sign-off refuses a `bind` into the design from the testbench. The
-  assertions in `column_fold` and `cluster_seq` and the output comparison
-  cover that case instead.
 
 ## Layout
 
@@ -137,7 +132,7 @@ Open, plainly:
 | `sim/` | behavioural models of the SRAM macros and of the clock-gate cell |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `tests/` | generated cases, the four-state and scan-shift testbenches |
+| `tests/` | generated cases, the four-state and scan-shift testbenches, the correction port check that `make bench` binds into every partition |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow (OpenROAD flow scripts with the project's own Tcl) |
 | `scripts/` | the project's own checks: floorplan targets, four-state check, scan shift, flat timing, measurements, bump sources |
