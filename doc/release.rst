@@ -4,7 +4,7 @@ Release record
 Release 1.2
 -----------
 
-Release 1.2 is tag ``v1.2``. On 2026-12-24 one
+Release 1.2 is commit ``880ad6b`` (tag ``v1.2``). On 2026-12-24 one
 ``make signoff SIGNOFF_FLAGS=--release`` ran in the project's checkout with
 a clean working tree at ``4e793c8``, on the build folder of runs b8 and
 t21. Every stage's inputs were as those runs left them, so each stage was
