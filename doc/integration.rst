@@ -473,15 +473,18 @@ weights, at the cycle count of a 16-channel layer. Deeper layers need partial
 sums kept across channel groups and double-buffered windows, which are not
 built.
 
-A register reset (``cfg_rst_n``) during a load into a partition's filter SRAM
-or lane list clears the register block's record that the load targets a
-partition, while the load goes on. ``LOAD_BUSY`` still reads 1, but a
-``LAYER_START`` written before it reads 0 is accepted with OKAY, and the layer
-runs while the load writes. Filter reads that meet a load write are lost, and
-a lane list load replaces the list under the running lanes, so the layer's
-ofmap is undefined. Software must wait for ``LOAD_BUSY`` = 0 after a register
-reset before it starts a layer. No testbench run covers this case, because
-the ``cfg_reset`` run loads the global buffer.
+With release 1.2 and earlier, a register reset (``cfg_rst_n``) during a load
+into a partition's filter SRAM or lane list clears the register block's
+record that the load targets a partition, while the load goes on.
+``LOAD_BUSY`` still reads 1, but a ``LAYER_START`` written before it reads 0
+is accepted with OKAY, and the layer runs while the load writes. Filter reads
+that meet a load write are lost, and a lane list load replaces the list under
+the running lanes, so the layer's ofmap is undefined. Software for those
+releases must wait for ``LOAD_BUSY`` = 0 after a register reset before it
+starts a layer. Release 1.3 refuses that ``LAYER_START`` with SLVERR and
+``START_ERROR`` (ECO reg_reset_load, *Solsona-NPU specification*), so it
+needs no such rule, and its ``cfg_reset`` testbench run covers the case with
+a filter load.
 
 The items that the first full pass (runs b3 and t8) left open are listed
 below with their figures then and in the closure runs. Each is closed.

@@ -252,15 +252,16 @@ least four cycles of its clock, with the clock running.
        cycle after the core reset ends is held until all four partitions
        report ready (``PARTITION_STATUS``), then runs.
    * - register reset during a load to a filter SRAM or a lane list
-     - This is a known limitation of this release. The load goes on and
-       finishes, and ``LOAD_BUSY`` reads 1 until it does, but the register
-       reset clears the register block's record that the load targets a
-       partition. A ``LAYER_START`` written before ``LOAD_BUSY`` reads 0 is
-       therefore accepted with OKAY, and the layer runs while the load
-       writes. A filter read that meets a load write is lost, and a lane
-       list load replaces the list under the running lanes, so the layer's
-       ofmap is undefined. Wait for ``LOAD_BUSY`` = 0 before you start a
-       layer after a register reset.
+     - The load goes on and finishes on its latched configuration, and
+       ``LOAD_BUSY`` reads 1 until it does. From release 1.3 on, a
+       ``LAYER_START`` written before ``LOAD_BUSY`` reads 0 gets SLVERR and
+       sets ``START_ERROR``, and no layer starts, as without the register
+       reset. Release 1.2 and earlier accept that ``LAYER_START`` with OKAY
+       and run the layer while the load writes. A filter read that meets a
+       load write is then lost, and a lane list load replaces the list under
+       the running lanes, so the layer's ofmap is undefined. With those
+       releases, wait for ``LOAD_BUSY`` = 0 before you start a layer after a
+       register reset.
 
 Register map
 ------------
@@ -680,11 +681,12 @@ global buffer within the bound of the specification.
    * - a load word for a partition (filter or lane list) and an ifmap word
        for the same partition pair in one cycle
      - the ifmap word is sent first and the load word waits. The two meet
-       only in the register reset case of Resets, because the command rules
-       refuse such loads while a layer runs
+       only in the register reset case of Resets with release 1.2 or
+       earlier, because the command rules refuse such loads while a layer
+       runs
    * - a filter SRAM load write and a layer's filter read in one cycle
      - the write is served and the read is lost. This happens only in the
-       register reset case of Resets
+       register reset case of Resets with release 1.2 or earlier
 
 Otherwise loads, drains and a layer can run at the same time, and each only
 slows the others.

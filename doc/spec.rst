@@ -230,9 +230,10 @@ Every SRAM in the tile has a single port, and each of the following resources
 serves one request a cycle. Where requests meet, the outcome is fixed by the
 RTL as given here. The resources that the pins can reach are also given in
 *Solsona-NPU interface*, sections Bank contention and Requests that meet on a
-register. The command rules keep a layer apart from a load into a partition,
-except after a register reset during such a load, which the interface lists
-under Resets as a known limitation.
+register. The command rules keep a layer apart from a load into a partition. Release
+1.2 and earlier make one exception, after a register reset during such a
+load, which the interface lists under Resets and which section ECO
+reg_reset_load (release 1.3) removes.
 
 .. list-table::
    :header-rows: 1
@@ -248,11 +249,11 @@ under Resets as a known limitation.
      - an ifmap word and a filter or lane-list word for the same partition
        pair
      - the ifmap word first while the load word waits (they meet only after
-       a register reset during a partition load)
+       a register reset during a partition load, in release 1.2 and earlier)
    * - filter SRAM
      - a load write and the layer's read of the next pair's filter rows
      - the write is served and the read is lost (they meet only after a
-       register reset during a partition load)
+       register reset during a partition load, in release 1.2 and earlier)
    * - lane list SRAM
      - a list write and the lane's read of its next entry
      - the write takes the port, and the read waits one cycle
