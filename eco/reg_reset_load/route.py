@@ -24,6 +24,25 @@ def progress(message):
     print(f"ECO route: {message} ({time.time() - start_time:.0f} s)", flush=True)
 
 
+def read_def_patches(path):
+    """Patch rectangles of every net's regular wiring, which the wire path iterator leaves out"""
+    with open(path) as file:
+        text = file.read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    patch = re.compile(r"(?:NEW|\+ ROUTED|\+ FIXED) (\w+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT "
+                       r"\( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+    patches = {}
+    for entry in re.split(r"\n\s*- ", section)[1:]:
+        found = patch.findall(entry)
+        if found:
+            name = entry.split(None, 1)[0]
+            patches[name] = [(layer, int(x) + int(x1), int(y) + int(y1), int(x) + int(x2), int(y) + int(y2))
+                             for layer, x, y, x1, y1, x2, y2 in found]
+    rects = sum(len(found) for found in patches.values())
+    if text.count(" RECT ") - text[:text.index("\nNETS ")].count(" RECT ") != rects:
+        sys.exit("ECO route: a patch rectangle of the placed DEF does not parse")
+    return patches
+
 def read_def_wiring(path, names):
     """Paths of the regular wiring of the named nets, as DEF gives them"""
     with open(path) as file:
@@ -33,7 +52,7 @@ def read_def_wiring(path, names):
     for entry in re.split(r"\n\s*- ", section)[1:]:
         body = entry.split(";")[0]
         tokens = body.replace("(", " ( ").replace(")", " ) ").split()
-        name = tokens[0].replace("\\", "")
+        name = tokens[0]
         if name not in names:
             continue
         paths = []
@@ -95,16 +114,19 @@ for lef in environment["SC_LEF"].split() + environment.get("ADDITIONAL_LEFS", ""
 design = Design(tech)
 design.readDef(os.path.join(results_dir, "eco_placed.def"))
 block = design.getBlock()
+technology = block.getDb().getTech()
 progress(f"read {os.path.join(results_dir, 'eco_placed.def')}")
 
 with open(os.path.join(patch_dir, "edits.json")) as file:
     edits = json.load(file)
-routed_names = set(edits["changed_nets"])
+routed_names = set(edits["nets"]["to_route"])
 missing = sorted(name for name in routed_names if block.findNet(name) is None)
 if missing:
     sys.exit(f"ECO route: nets of the patch missing from the placed design: {', '.join(missing)}")
 
 # Hold every other net as special wires
+placed_def = os.path.join(results_dir, "eco_placed.def")
+patches = read_def_patches(placed_def)
 held = 0
 shapes = 0
 for net in block.getNets():
@@ -134,6 +156,9 @@ for net in block.getNets():
                 odb.dbSBox_create(special_wire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                   shape.yMax(), "NONE")
             shapes += 1
+    for layer_name, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        odb.dbSBox_create(special_wire, technology.findLayer(layer_name), x1, y1, x2, y2, "NONE")
+        shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1

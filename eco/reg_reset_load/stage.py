@@ -99,8 +99,8 @@ STAGES = {
     },
     "place": {
         "after": "derive",
-        "inputs": lambda: [ECO / "place.tcl", START / "6_final.odb", PATCH / "edits.tcl"],
-        "commands": lambda: [eco_script("place.tcl", "eco_place")],
+        "inputs": lambda: [ECO / "place.py", START / "6_final.odb", PATCH / "edits.tcl", PATCH / "edits.json"],
+        "commands": lambda: [eco_script("place.py", "eco_place")],
         "outputs": [RESULTS / "eco_placed.odb", RESULTS / "eco_placed.def"],
     },
     "route": {
