@@ -29,13 +29,19 @@ def progress(message):
     print(f"ECO place: {message} ({time.time() - start_time:.0f} s)", flush=True)
 
 
+def tcl(command):
+    # Stop on a failed command, which evalTclString only prints
+    if design.evalTclString(f"catch {{{command}}} eco_message") != "0":
+        sys.exit(f"ECO place: {command.split()[0]} failed: {design.evalTclString('set eco_message')}")
+
+
 # Read the routed tile and apply the netlist edits
 tech = Tech()
 design = Design(tech)
 design.readDb(environment["ECO_START_ODB"])
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-design.evalTclString(f"source {patch_dir}/edits.tcl")
+tcl(f"source {patch_dir}/edits.tcl")
 with open(os.path.join(patch_dir, "edits.json")) as file:
     edits = json.load(file)
 rerouted = set(edits["nets"]["to_route"])
@@ -146,38 +152,94 @@ def free(level, x1, x2):
 
 # Take the best free place near each seed
 search = int(search_um * dbu)
-placed = []
 chosen = {}
+
+
+def place_cells(cells, seeds):
+    for inst in cells:
+        seed_x, seed_y = seeds[inst.getName()]
+        width = inst.getMaster().getWidth()
+        best = None
+        seed_level = (seed_y - bottom) // row_height
+        reach = search // row_height
+        for level in range(max(0, seed_level - reach), min(level_count, seed_level + reach + 1)):
+            for row in levels.get(level, []):
+                row_x, row_y = row.getOrigin()
+                row_box = row.getBBox()
+                first = max(row_box.xMin(), seed_x - search)
+                first = row_x + math.ceil((first - row_x) / site_width) * site_width
+                for x in range(first, min(row_box.xMax() - width, seed_x + search) + 1, site_width):
+                    if not free(level, x, x + width):
+                        continue
+                    distance = (abs(x + width // 2 - seed_x) + abs(row_y + row_height // 2 - seed_y)) / dbu
+                    cost = crossings(x, row_y, x + width, row_y + row_height) + distance
+                    if best is None or cost < best[0]:
+                        best = (cost, x, row, level, distance)
+        if best is None:
+            sys.exit(f"ECO place: no free place for {inst.getName()} within {search_um} um of its seed")
+        cost, x, row, level, distance = best
+        inst.setOrient(row.getOrient())
+        inst.setLocation(x, row.getOrigin()[1])
+        inst.setPlacementStatus("PLACED")
+        bisect.insort(held[level], (x, x + width))
+        chosen[inst.getName()] = (x, row.getOrigin()[1])
+        print(f"ECO place: {inst.getName()} {inst.getMaster().getName()} at ({x / dbu:.3f}, "
+              f"{row.getOrigin()[1] / dbu:.3f}), {distance:.2f} um from its seed, {int(cost - distance)} crossing "
+              f"wire weight", flush=True)
+
+
+place_cells(new_insts, seeds)
+placed = list(new_insts)
+
+# Repair slew, capacitance and setup on the patch's nets alone
+# Every start cell and every net outside the patch is dont_touch, so only the new cells
+# and the nets whose pins the patch changed can be resized or buffered.
+patch_nets = set(rerouted)
 for inst in new_insts:
-    seed_x, seed_y = seeds[inst.getName()]
-    width = inst.getMaster().getWidth()
-    best = None
-    seed_level = (seed_y - bottom) // row_height
-    reach = search // row_height
-    for level in range(max(0, seed_level - reach), min(level_count, seed_level + reach + 1)):
-        for row in levels.get(level, []):
-            row_x, row_y = row.getOrigin()
-            row_box = row.getBBox()
-            first = max(row_box.xMin(), seed_x - search)
-            first = row_x + math.ceil((first - row_x) / site_width) * site_width
-            for x in range(first, min(row_box.xMax() - width, seed_x + search) + 1, site_width):
-                if not free(level, x, x + width):
-                    continue
-                distance = (abs(x + width // 2 - seed_x) + abs(row_y + row_height // 2 - seed_y)) / dbu
-                cost = crossings(x, row_y, x + width, row_y + row_height) + distance
-                if best is None or cost < best[0]:
-                    best = (cost, x, row, level, distance)
-    if best is None:
-        sys.exit(f"ECO place: no free place for {inst.getName()} within {search_um} um of its seed")
-    cost, x, row, level, distance = best
-    inst.setOrient(row.getOrient())
-    inst.setLocation(x, row.getOrigin()[1])
-    inst.setPlacementStatus("PLACED")
-    bisect.insort(held[level], (x, x + width))
-    placed.append(inst)
-    chosen[inst.getName()] = (x, row.getOrigin()[1])
-    print(f"ECO place: {inst.getName()} {inst.getMaster().getName()} at ({x / dbu:.3f}, {row.getOrigin()[1] / dbu:.3f}), "
-          f"{distance:.2f} um from its seed, {int(cost - distance)} crossing wire weight", flush=True)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+            patch_nets.add(iterm.getNet().getName())
+before = {inst.getName() for inst in block.getInsts()}
+corners = environment["CORNERS"].split()
+commands = [f"define_corners {' '.join(corners)}"]
+for corner in corners:
+    commands += [f"read_liberty -corner {corner} {path}" for path in environment[f"{corner.upper()}_LIB_FILES"].split()]
+commands += [f"read_sdc {environment['ECO_START_SDC']}", f"source {environment['LAYER_PARASITICS_FILE']}",
+             "estimate_parasitics -placement"]
+for command in commands:
+    tcl(command)
+for inst in block.getInsts():
+    if inst.getName() not in chosen and inst.getMaster().getType() != "CORE_SPACER":
+        inst.setDoNotTouch(True)
+for net in block.getNets():
+    if net.getName() not in patch_nets and not net.isSpecial():
+        net.setDoNotTouch(True)
+progress(f"repairing {len(patch_nets)} patch nets with everything else dont_touch")
+tcl("repair_design -slew_margin 20 -cap_margin 20")
+tcl("repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -max_passes 20")
+added = [inst for inst in block.getInsts() if inst.getName() not in before]
+for inst in block.getInsts():
+    inst.setDoNotTouch(False)
+for net in block.getNets():
+    net.setDoNotTouch(False)
+progress(f"repair added {len(added)} cells")
+
+# Place the repair's buffers as the new cells were placed
+for inst in added:
+    if inst.isPlaced():
+        x, y = inst.getLocation()
+        width = inst.getMaster().getWidth()
+        seeds[inst.getName()] = (x + width // 2, y + row_height // 2)
+place_cells(added, seeds)
+placed += added
+for inst in added:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+            patch_nets.add(iterm.getNet().getName())
+route_nets = sorted(name for name in patch_nets if block.findNet(name) is not None)
+with open(os.path.join(results_dir, "eco_route_nets.json"), "w") as file:
+    json.dump(route_nets, file, indent=0)
+progress(f"{len(route_nets)} nets to route")
 
 # Remove the fill under the new cells
 removed = 0
@@ -195,19 +257,19 @@ progress(f"removed {removed} fill cells under the new cells")
 # Check legality with every start cell locked, then refill
 statuses = {}
 for inst in block.getInsts():
-    if inst.isPlaced() and not inst.getName().startswith(prefix):
+    if inst.isPlaced() and inst.getName() not in chosen:
         statuses[inst.getName()] = inst.getPlacementStatus()
         inst.setPlacementStatus("LOCKED")
-design.evalTclString("detailed_placement")
+tcl("detailed_placement")
 moved = [inst.getName() for inst in placed if tuple(inst.getLocation()) != chosen[inst.getName()]]
 if moved:
     sys.exit(f"ECO place: legalization moved {', '.join(moved)} from its chosen place")
 for name, status in statuses.items():
     block.findInst(name).setPlacementStatus(status)
-design.evalTclString("check_placement -verbose")
-design.evalTclString(f"filler_placement -prefix eco_fill_ {environment['FILL_CELLS']}")
-design.evalTclString("global_connect")
+tcl("check_placement -verbose")
+tcl(f"filler_placement -prefix eco_fill_ {{{environment['FILL_CELLS']}}}")
+tcl("global_connect")
 
 odb.write_db(block.getDb(), os.path.join(results_dir, "eco_placed.odb"))
-design.evalTclString(f"write_def {results_dir}/eco_placed.def")
+tcl(f"write_def {results_dir}/eco_placed.def")
 progress("placed database written")

@@ -117,9 +117,20 @@ block = design.getBlock()
 technology = block.getDb().getTech()
 progress(f"read {os.path.join(results_dir, 'eco_placed.def')}")
 
-with open(os.path.join(patch_dir, "edits.json")) as file:
-    edits = json.load(file)
-routed_names = set(edits["nets"]["to_route"])
+with open(os.path.join(results_dir, "eco_route_nets.json")) as file:
+    routed_names = set(json.load(file))
+
+# Route again the held nets that an earlier round's wires broke a rule against
+# The router does not hold its wires to corner spacing against special wires, so the
+# routing check of the spliced database names such pairs, and their held nets join the route.
+extra_file = os.path.join(results_dir, "eco_extra_nets.json")
+if os.path.exists(extra_file):
+    with open(extra_file) as file:
+        extra = set(json.load(file))
+    routed_names |= extra
+    progress(f"{len(extra)} held nets of earlier rounds are routed again")
+with open(os.path.join(results_dir, "eco_routed_nets.txt"), "w") as file:
+    file.write("\n".join(sorted(routed_names)) + "\n")
 missing = sorted(name for name in routed_names if block.findNet(name) is None)
 if missing:
     sys.exit(f"ECO route: nets of the patch missing from the placed design: {', '.join(missing)}")

@@ -21,6 +21,7 @@ FLOW_WORK = BUILD / "flow"
 RESULTS = FLOW_WORK / "results" / "asap7" / "npu_tile" / "base"
 REPORTS = FLOW_WORK / "reports" / "asap7" / "npu_tile" / "base"
 PATCH = BUILD / "patch"
+ROUTE_ROUNDS = 4
 SOURCE = BUILD / "src"
 
 # Release 1.2's flow settings, at its thread count
@@ -63,6 +64,46 @@ def make_source():
     staging.rename(SOURCE)
 
 
+def route_rounds():
+    # Route, splice and check until no rule is broken next to a routed net
+    extra = set()
+    extra_file = RESULTS / "eco_extra_nets.json"
+    for round_number in range(1, ROUTE_ROUNDS + 1):
+        extra_file.write_text(json.dumps(sorted(extra)))
+        print(f"eco: routing round {round_number}, {len(extra)} held nets routed again", flush=True)
+        for script, log_name in (("route.py", "eco_route"), ("splice.py", "eco_splice"),
+                                 ("check_drc.tcl", "eco_check")):
+            if subprocess.run(eco_script(script, f"{log_name}_{round_number}")).returncode != 0:
+                sys.exit(f"eco: {script} failed in routing round {round_number}")
+        routed = set((RESULTS / "eco_routed_nets.txt").read_text().split())
+        markers, others = drc_markers(RESULTS / "eco_drc.rpt", routed)
+        print(f"eco: round {round_number}: {len(markers)} markers next to routed nets, "
+              f"{len(others - extra)} more held nets to route", flush=True)
+        if not markers:
+            (RESULTS / "eco_rerouted_nets.json").write_text(json.dumps(sorted(extra), indent=0))
+            return
+        if not others - extra:
+            sys.exit(f"eco: round {round_number} left markers on routed nets alone: {markers[:5]}")
+        extra |= others
+    sys.exit(f"eco: routing left markers after {ROUTE_ROUNDS} rounds")
+
+
+def drc_markers(report, routed):
+    # Markers of check_drc that touch a routed net, and the other nets that they touch
+    markers = []
+    others = set()
+    text = report.read_text()
+    for entry in text.split("violation type:")[1:]:
+        lines = entry.strip().splitlines()
+        sources = [word[4:] for line in lines if line.strip().startswith("srcs:")
+                   for word in line.split()[1:] if word.startswith("net:")]
+        if not any(name in routed for name in sources):
+            continue
+        markers.append(f"{lines[0].strip()}: {' '.join(sources)}")
+        others.update(name for name in sources if name not in routed)
+    return markers, others
+
+
 def copy_chains():
     # No flop is added or removed, so the scan chains are the start's
     REPORTS.mkdir(parents=True, exist_ok=True)
@@ -99,25 +140,20 @@ STAGES = {
     },
     "place": {
         "after": "derive",
-        "inputs": lambda: [ECO / "place.py", START / "6_final.odb", PATCH / "edits.tcl", PATCH / "edits.json"],
+        "inputs": lambda: [ECO / "place.py", START / "6_final.odb", START / "6_final.sdc", PATCH / "edits.tcl",
+                           PATCH / "edits.json"],
         "commands": lambda: [eco_script("place.py", "eco_place")],
-        "outputs": [RESULTS / "eco_placed.odb", RESULTS / "eco_placed.def"],
+        "outputs": [RESULTS / "eco_placed.odb", RESULTS / "eco_placed.def", RESULTS / "eco_route_nets.json"],
     },
     "route": {
         "after": "place",
-        "inputs": lambda: [ECO / "route.py", RESULTS / "eco_placed.def", PATCH / "edits.json"],
-        "commands": lambda: [eco_script("route.py", "eco_route")],
-        "outputs": [RESULTS / "eco_wiring.json"],
-    },
-    "splice": {
-        "after": "route",
-        "inputs": lambda: [ECO / "splice.py", RESULTS / "eco_placed.odb", RESULTS / "eco_wiring.json",
-                           START / "6_final.sdc"],
-        "commands": lambda: [eco_script("splice.py", "eco_splice")],
-        "outputs": [RESULTS / "6_1_fill.odb", RESULTS / "6_1_fill.sdc"],
+        "inputs": lambda: [ECO / "route.py", ECO / "splice.py", ECO / "check_drc.tcl", RESULTS / "eco_placed.def",
+                           RESULTS / "eco_placed.odb", RESULTS / "eco_route_nets.json", START / "6_final.sdc"],
+        "action": route_rounds,
+        "outputs": [RESULTS / "6_1_fill.odb", RESULTS / "6_1_fill.sdc", RESULTS / "eco_rerouted_nets.json"],
     },
     "finish": {
-        "after": "splice",
+        "after": "route",
         "inputs": lambda: [RESULTS / "6_1_fill.odb", RESULTS / "6_1_fill.sdc", START_REPORTS / "scan_chains.txt",
                            PARTITION_VIEWS / "pe_cluster.gds", ROOT / "flow" / "lib" / "final_post.tcl"],
         "commands": lambda: [flow_make(FLOW_WORK, "finish", "-j1", target)
@@ -168,6 +204,7 @@ def run_stage(name, force=False):
     inputs = {str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path): digest(path)
               for path in stage["inputs"]()}
     inputs["commands"] = json.dumps(stage["commands"]() if "commands" in stage else [])
+    inputs["rounds"] = str(ROUTE_ROUNDS) if name == "route" else ""
     inputs["tools"] = json.dumps(tool_versions())
     inputs["upstream"] = upstream
     stage_digest = hashlib.sha256(json.dumps(inputs, sort_keys=True).encode()).hexdigest()
