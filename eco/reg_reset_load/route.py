@@ -120,15 +120,6 @@ progress(f"read {os.path.join(results_dir, 'eco_placed.def')}")
 with open(os.path.join(results_dir, "eco_route_nets.json")) as file:
     routed_names = set(json.load(file))
 
-# Route again the held nets that an earlier round's wires broke a rule against
-# The router does not hold its wires to corner spacing against special wires, so the
-# routing check of the spliced database names such pairs, and their held nets join the route.
-extra_file = os.path.join(results_dir, "eco_extra_nets.json")
-if os.path.exists(extra_file):
-    with open(extra_file) as file:
-        extra = set(json.load(file))
-    routed_names |= extra
-    progress(f"{len(extra)} held nets of earlier rounds are routed again")
 with open(os.path.join(results_dir, "eco_routed_nets.txt"), "w") as file:
     file.write("\n".join(sorted(routed_names)) + "\n")
 missing = sorted(name for name in routed_names if block.findNet(name) is None)
@@ -206,4 +197,16 @@ if unrouted:
 
 with open(os.path.join(results_dir, "eco_wiring.json"), "w") as file:
     json.dump(wiring, file, indent=0)
+
+# Bound the new wiring for the rule check
+xs = []
+ys = []
+for paths in wiring.values():
+    for path in paths:
+        for item in path["items"]:
+            if item[0] == "point":
+                xs += [int(item[1])] if item[1] != "*" else []
+                ys += [int(item[2])] if item[2] != "*" else []
+with open(os.path.join(results_dir, "eco_routed_box.txt"), "w") as file:
+    file.write(f"{min(xs)} {min(ys)} {max(xs)} {max(ys)}\n")
 progress(f"wrote the wiring of {len(wiring)} nets")
