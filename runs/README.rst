@@ -440,3 +440,58 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,352 / 59,446; 30,150 / 36,209
      - 58.70%; 72.7% final
      - :doc:`release_1_2`
+   * - r13a
+     - both
+     - release 1.2 rebuilt (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``880ad6b`` with an empty build folder, 20:35 to 23:54): every stage ran; the final DEF and netlist of both levels equal runs b8 and t21 byte for byte (the synthesis netlists differ only in their source-path attributes, the GDS files only in their time stamps); SIGNOFF PASS at both levels with the record checks, every own script passes; exit 0
+     - +0.013 (b8), +0.008 (t21); flat +0.008
+     - 0 (sign-off)
+     - +0.003 (b8), +0.015 (t21); flat +0.002
+     - 0
+     - 0 router, DRC and LVS pass at both levels
+     - 57,352 / 59,446; 30,150 / 36,209
+     - 58.70%; 72.7% final
+     - :doc:`release_1_3`
+   * - e1
+     - npu_tile (bench)
+     - the patched testbench of ECO reg_reset_load on release 1.2's RTL (``make eco-bench-fails``): ``cfg_reset`` fails at the new SLVERR check, core cycle 7,355; the other eleven runs pass; on the patched RTL all twelve pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco_reg_reset_load_red`
+   * - e2
+     - npu_tile_eco
+     - ECO layout patch on t21: new cells legalized in cleared fill, under other nets' M2 wires; the scratch route stayed at 11 M2 shorts at their pins and was stopped after 42 passes
+     - not run
+     - not run
+     - not run
+     - 0
+     - 11 router (stopped)
+     - 29,947 synthesized (patched RTL)
+     - not measured
+     - :doc:`eco_reg_reset_load`
+   * - e3
+     - npu_tile_eco
+     - cells placed where the fewest M2 and M3 wires cross, patch rectangles held; 63 nets routed with 0 router violations in 264 s; GDS, views; sign-off stopped after 25 checks: equiv, rtl, gatesim, lvs, ir pass; frozen (16 swept cells not listed), electrical (7 pins, worst slew 0.511 ns), slack and routing (14 corner-spacing markers) fail
+     - -0.126 (func SS, sign-off, 425 endpoints, the core reset tree)
+     - not read
+     - passed (sign-off)
+     - 0
+     - 0 router; 14 corner-spacing markers at sign-off
+     - 29,947 / 36,214
+     - not measured
+     - :doc:`eco_reg_reset_load`
+   * - e4
+     - npu_tile_eco
+     - repair on the patch's nets with everything else ``dont_touch`` (13 buffers in 5 nets); 76 nets routed; 18 ``check_drc`` corner-spacing markers next to them; a second routing pass over the 17 held nets that they name (16 new markers), obstructions at the markers (the router stayed at 3 violations) and corner squares on the held shapes (the same 18 markers) did not remove them
+     - not read
+     - not read
+     - not read
+     - 0
+     - 18 ``check_drc`` markers
+     - 29,947 / 36,227
+     - not measured
+     - :doc:`eco_reg_reset_load`
