@@ -495,3 +495,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 29,947 / 36,227
      - not measured
      - :doc:`eco_reg_reset_load`
+   * - e5
+     - npu_tile_eco
+     - the ECO's stages as make runs them on t21 (repair on the patch's nets, 13 buffers; 76 nets routed, 0 router violations; 18 ``check_drc`` corner markers listed); GDS, views; sign-off with ``--record``: SIGNOFF FAIL, 27 checks pass (equiv, rtl, gatesim, frozen with ``cells_moved`` 0, slack, electrical, lvs, ir, mutants); routing and drc fail on the 18 corners, goals on setup (+0.0057 against +0.006 ns); flat timing, scan flush, floorplan check and measurements pass
+     - +0.0057 (func SS, sign-off); flat +0.006
+     - 0 (sign-off)
+     - +0.0155 (FF, sign-off); flat +0.002
+     - 0
+     - 0 router; 18 corner-spacing markers (routing), 16 in the deck's windows
+     - 29,947 / 36,227
+     - 72.75% final
+     - :doc:`eco_reg_reset_load`

@@ -98,4 +98,69 @@ corner spacing against special wires.
 Run e5: the stage as make runs it
 ---------------------------------
 
-FIGURES
+``eco/reg_reset_load/stage.py views`` on run t21's database, then sign-off
+with ``--record``: SIGNOFF FAIL, 27 checks pass, ``routing``, ``drc`` and
+``goals`` fail::
+
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  electrical   13 of 13 items passed, 137 s
+   PASS  slack        36 of 36 items passed, 154 s
+   PASS  frozen       7 of 7 items passed, 243 s
+   FAIL  routing      5 of 7 items passed, 901 s
+         fail rules/Corner_Spacing/M2: 3 ...
+         fail rules/Corner_Spacing/M3: 15 ...
+   FAIL  drc          3 of 5 items passed, 1852 s
+         fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+         fail rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail setup_slack_ns: 0.005702 (at least 0.006)
+
+The routing and deck markers are the 18 corners that ``check_drc`` listed in
+the route stage. The setup goal is missed by 0.3 ps: the worst path runs from
+the core reset flop into ``u_xbar/bank_wdata[400]`` (+5.7 ps, run t21: the
+same family of paths at +8.0 ps), because the repair put a buffer on the
+reset flop's ``QN`` net, which the patch joins. Every other check passes,
+``equiv``, ``rtl``, ``gatesim`` (every bench run, the new case included),
+``lvs``, ``ir`` and ``mutants`` among them. Flat timing with run b8, the scan
+flush (8 chains), the floorplan check and ``scripts/measure.py`` pass on the
+patched tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``npu_tile`` (t21)
+     - ``npu_tile_eco`` (e5)
+   * - cells added, removed, resized
+     - 
+     - 34 (21 copied gates, 2.435 um2; 13 repair buffers, 1.123 um2), 16 (1.808 um2), 0
+   * - cells moved
+     - 
+     - 0
+   * - nets rerouted
+     - 
+     - 92: the 76 routed nets of the patch and the 16 nets removed with the swept cells; none beyond the patch's own
+   * - placed cells, cell area
+     - 36,209, 4,880.03 um2
+     - 36,227, 4,881.78 um2
+   * - setup, hold at sign-off
+     - +0.0080, +0.0155 ns
+     - +0.0057, +0.0155 ns
+   * - flat setup, hold with b8
+     - +0.008, +0.002 ns
+     - +0.006, +0.002 ns
+   * - port-register spread, clock slew (TT)
+     - 33.7 ps, 32.6 ps
+     - 33.4 ps, 32.6 ps
+   * - ``core_clk`` register insertion, partitions, ``cfg_clk`` (SS)
+     - 504.0 ps, +0.6 ps, -4.3 ps
+     - 504.0 ps, +0.6 ps, -3.5 ps
+   * - power at the peak workload (TT), leakage
+     - 193.207 mW, 1.0522 mW
+     - 193.207 mW, 1.0522 mW
+   * - wire length
+     - 460,791 um
+     - 462,517 um
+
+Not run: a layout check of the patch beyond sign-off's, and the deck on the
+windows that sign-off did not draw.

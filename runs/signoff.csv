@@ -16,6 +16,23 @@ npu_tile,setup_slack_ns,0.008045
 npu_tile,synth_cells,30150
 npu_tile,timed_endpoints,23848
 npu_tile,wire_length_um,460791
+npu_tile_eco,bench_layer_cycles,9678
+npu_tile_eco,bench_layer_end_ns,10419
+npu_tile_eco,bench_layer_start_ns,1350.22
+npu_tile_eco,bench_macs_per_cycle,60.92
+npu_tile_eco,cell_area_um2,4881.78
+npu_tile_eco,core_area_um2,111868
+npu_tile_eco,die_area_um2,113564
+npu_tile_eco,excepted_endpoints,8
+npu_tile_eco,exceptions,4
+npu_tile_eco,hold_slack_ns,0.015516
+npu_tile_eco,max_delays_ns,0.937
+npu_tile_eco,period_ns,0.937
+npu_tile_eco,power_mw,193.207
+npu_tile_eco,setup_slack_ns,0.005702
+npu_tile_eco,synth_cells,29947
+npu_tile_eco,timed_endpoints,23848
+npu_tile_eco,wire_length_um,462517
 pe_cluster,bench_layer_cycles,9678
 pe_cluster,bench_layer_end_ns,10419
 pe_cluster,bench_layer_start_ns,1350.22
