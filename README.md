@@ -10,13 +10,22 @@ filter, correction and list SRAMs) four times.
 
 ![npu_tile routed, with the four pe_cluster partitions along the north edge (run t21)](runs/img/npu_tile_final.png)
 
-**Release 1.2 is made (tag `v1.2`, `doc/release.rst`).** One
-`make signoff SIGNOFF_FLAGS=--release` ran from a clean working tree at
-`4e793c8` with the build folder of runs b8 and t21, so that every
-stage was taken as it stood and every check ran again. It exits 0. Both
-levels end SIGNOFF PASS with the release bars: the partition `pe_cluster`
-in run b8 and the top `npu_tile` in run t21. Flat timing across both levels
-and the scan shift, four-state, floorplan and measurement scripts pass.
+**Release 1.3 delivers the patched tile `npu_tile_eco`, which is not signed
+off.** ECO reg_reset_load (`eco/reg_reset_load/`) fixes the register-reset
+bug of release 1.2 on its routed tile: after a register reset during a load
+into a partition, `LAYER_START` is refused with SLVERR until the load ends
+(specification, section ECO reg_reset_load). The fix adds 34 cells and
+removes 16, moves no start cell and reroutes only the patch's own 92 nets
+(run e5). Its sign-off passes 27 checks, `equiv`, `rtl`, `gatesim` and
+`frozen` among them, and fails `routing` and `drc` on 18 corner-spacing
+markers next to the patch's wires and its own setup goal by 0.3 ps (see the
+open list and `signoff/pending`). The signed-off tile is still release 1.2's
+(commit `880ad6b`, tag `v1.2`, runs b8 and t21), which needs the software
+rule after a register reset. `make` rebuilds release 1.2 from an empty build
+folder to the same final DEF and netlists (run r13a, 20:35 to 23:54), and
+`make signoff` then builds and judges the ECO (`doc/release.rst`, Release
+1.3).
+
 Release 1.2 recovers the partition's hold buffers: its flow orders each
 scan chain on the built clock tree before hold repair, frees the kit's
 `HB1xp67` and `HB2xp67` delay cells in the hold-repair sessions only, and
@@ -34,8 +43,8 @@ specification (section RTL freeze) lists each one since, the latest being
 the wiring of the partitions' scan chains and the packed arrays of
 `reduce_tree` (commit `e72fa46`).
 
-The figures below come from the release run started at commit `4e793c8` (runs b8 and
-t21) unless the run column names another run.
+The figures below come from release 1.2's release run at commit `4e793c8` (runs b8 and
+t21), which run r13a repeats, unless the run column names another run.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -58,6 +67,11 @@ t21) unless the run column names another run.
 | tile `core_clk` register insertion at SS (specification, Clock tree) | 650 ps or less | 504.0 ps (release 1.1: 539.4 ps) | t21, `scripts/measure.py` | met |
 | partition flops against the tile's registers at SS | within 15 ps | +0.6 ps (release 1.1: +0.9 ps) | t21, `scripts/measure.py` | met |
 | `cfg_clk` against `core_clk` registers at SS | within 20 ps | -4.3 ps (release 1.1: -0.4 ps) | t21, `scripts/measure.py` | met |
+| ECO reg_reset_load: new case (`cfg_reset` run) | fails on release 1.2's RTL, passes on the patched RTL and netlists | fails at core cycle 7,355 on release 1.2's RTL; passes on the patched RTL, its synthesis and the patched final netlist (gate simulation) | e1, e5 | met |
+| ECO: frozen against release 1.2's tile | `cells_moved` 0; ports, pins, outline, placement, clock tree kept | 0 moved; 34 added, 16 removed (listed), 92 nets rerouted, all the patch's own | e5, `signoff run` | met |
+| ECO: setup and hold against the start (+0.008 / +0.015 ns) | no worse by more than 2 ps | +0.0057 / +0.0155 ns | e5, `signoff run` | setup missed by 0.3 ps |
+| ECO: flat timing with b8 | no negative slack | setup +0.006 ns, hold +0.002 ns | e5, `scripts/flat_timing.py` | met |
+| ECO: routing and DRC | clean | 18 corner-spacing markers (M2/M3, 20 nm) next to the patch's wires | e5, `signoff run` | missed, see the open list |
 | DRC, LVS, pe_cluster | clean | pass (sampled windows) | b8 | met |
 | DRC, LVS, npu_tile | clean | pass (sampled windows) | t21 | met |
 | equivalence and RTL proof, both levels | pass | pass | b8, t21 | met |
@@ -98,13 +112,23 @@ Open, plainly:
   five at the partition. No test was added: eight change nothing that the
   specification defines, and one only adds 2 to 10 cycles to a layer, which
   no run checks (Verification, section Surviving mutants).
-* A register reset during a load into a partition's filter SRAM or lane
-  list clears `axil_regs`'s record that the load targets a partition while
-  `LOAD_BUSY` stays 1 and the partition still serves the write, so a
-  `LAYER_START` after it is accepted and the layer's filter read can be
-  lost. This was found by reading the RTL and is not covered by the
-  `cfg_reset` bench run. Software must wait for `LOAD_BUSY` = 0 after a
-  register reset.
+* `npu_tile_eco` is not signed off. The ECO's wires break the 20 nm corner
+  spacing of M2 and M3 at 18 places next to held wires (run e5: routing 3 +
+  15, deck 3 + 13 in its sampled windows). The scratch router's closing
+  min-area patches are not held to corner spacing against the special wires
+  that stand for the rest of the tile. Three attempts failed: routing again
+  the held nets that the markers name (16 new markers), obstructions at the
+  markers (the router stayed at 3 violations) and corner squares on the held
+  shapes (the same 18 markers). Not tried: keeping the held nets as regular
+  wires without guides in the scratch session, or moving the patches by
+  script.
+* The ECO's setup goal is missed by 0.3 ps (+0.0057 ns against +0.006): the
+  patch joins the core reset flop's `QN` net, which its repair buffered, and
+  the reset paths into `u_xbar/bank_wdata` lose 2.3 ps. One attempt, not
+  three.
+* CI took 23 minutes on a machine that also ran routing and sign-off (load
+  average near 28 on 15 cores), over its aim of 20; the ECO's mutation check
+  alone takes about 5 minutes of it.
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
   need partial sums kept across channel groups and double-buffered windows,
   which are not built.
@@ -133,6 +157,7 @@ Open, plainly:
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, the four-state and scan-shift testbenches, the correction port check that `make bench` binds into every partition |
+| `eco/` | ECO reg_reset_load: the RTL and test patches, the patch check, and the scripts that derive, place, route and splice the layout patch on release 1.2's routed tile (`make eco-layout`, `make eco-bench`, `make eco-bench-fails`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow (OpenROAD flow scripts with the project's own Tcl) |
 | `scripts/` | the project's own checks: floorplan targets, four-state check, scan shift, flat timing, measurements, bump sources |
