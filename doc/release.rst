@@ -1,6 +1,95 @@
 Release record
 ==============
 
+Release 1.3
+-----------
+
+Release 1.3 adds ECO reg_reset_load to release 1.2's routed tile. After a
+register reset during a load into a filter SRAM or lane list, a
+``LAYER_START`` written before ``LOAD_BUSY`` reads 0 is refused with SLVERR
+and ``START_ERROR`` (*Solsona-NPU specification*, section ECO reg_reset_load
+(release 1.3)). Release 1.2's RTL, testbench and flow scripts are not
+changed: the RTL and test changes are the patches ``eco/reg_reset_load/rtl.patch``
+and ``test.patch``, which make applies to a copy, and the layout change is
+the ECO's stages on release 1.2's routed tile. The partitions are release
+1.2's run b8.
+
+On 2026-12-25 one ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean
+clone of commit ``2b95f94`` on the build folder of run r13a, from 00:53 to
+02:31 (run r13). Every stage of both levels was up to date, and the ECO's
+stages ran for the first time and wrote a layout equal to run e5's (the same
+``6_final.def`` and ``edits.tcl``). ``pe_cluster`` ends SIGNOFF PASS (29
+checks) and ``npu_tile`` SIGNOFF PASS (30 checks) with the release bars and
+their record checks. ``npu_tile_eco`` ends SIGNOFF FAIL: 27 checks pass,
+``routing`` and ``drc`` fail on the 18 corner-spacing markers, ``goals`` on
+setup (+0.0057 ns against +0.006 ns), and ``record`` on its missing row of
+``runs/signoff.csv``, which run e5 wrote and which was committed after
+``2b95f94``. Every own script passes at all three: scan flush, floorplan
+check, four-state check, flat timing (patched tile with b8: setup +0.006 ns,
+hold +0.002 ns) and the measurements. ``make`` exits with status 2 for the
+failed sign-off of ``npu_tile_eco``. CI (``.ci/run`` with an empty ``HOME``)
+passed at ``aadb1af`` in 23 minutes on the loaded machine.
+
+The start
+~~~~~~~~~
+
+Run r13a ran ``make signoff SIGNOFF_FLAGS=--release`` on release 1.2's commit
+``880ad6b`` from a clean clone with an empty build folder, at the release's
+thread counts (12 for both levels), from 20:35 to 23:54 on 2026-12-24. Every
+stage ran, and the run exited 0 with both levels SIGNOFF PASS and their
+record checks passing against ``runs/signoff.csv``. The final DEF and
+netlist of both levels equal those of runs b8 and t21 byte for byte. The
+synthesis netlists differ only in the source-path attributes that Yosys
+writes, and the GDS files only in their time stamps. The ECO's ``[frozen]``
+start is therefore run t21's tile, and its slack baseline is t21's (setup
++0.008 ns, hold +0.015 ns).
+
+The patch
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``npu_tile`` (t21)
+     - ``npu_tile_eco`` (e5)
+   * - cells added, removed, resized
+     - 
+     - 34 (21 copied gates, 2.435 um2; 13 repair buffers, 1.123 um2), 16 (1.808 um2), 0
+   * - nets rerouted
+     - 
+     - 92: the patch's 76 routed nets and the 16 nets removed with the swept cells; none beyond the patch's own
+   * - setup, hold at sign-off
+     - +0.0080, +0.0155 ns
+     - +0.0057, +0.0155 ns
+   * - flat setup, hold with b8
+     - +0.008, +0.002 ns
+     - +0.006, +0.002 ns
+   * - port-register spread, clock slew (TT)
+     - 33.7 ps, 32.6 ps
+     - 33.4 ps, 32.6 ps
+   * - ``core_clk`` register insertion (SS)
+     - 504.0 ps
+     - 504.0 ps
+   * - power at the peak workload (TT)
+     - 193.21 mW
+     - 193.21 mW
+
+The new case of the ``cfg_reset`` run fails on release 1.2's RTL (run e1,
+core cycle 7,355) and passes on the patched RTL, on its synthesis and on
+the patched final netlist (``gatesim`` of run e5).
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* ``npu_tile_eco`` is not signed off: ``routing`` and ``drc`` find 18
+  corners closer than the 20 nm corner spacing of M2 and M3 between the
+  patch's wires and held wires, after three attempts (``runs/eco_reg_reset_load.rst``).
+* Its setup goal is missed by 0.3 ps (+0.0057 ns against +0.006 ns), after one
+  attempt.
+* Release 1.2's open items stand, except the register-reset item, which this
+  release closes.
+
 Release 1.2
 -----------
 

@@ -506,3 +506,14 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 29,947 / 36,227
      - 72.75% final
      - :doc:`eco_reg_reset_load`
+   * - r13
+     - all three
+     - release run of release 1.3 (``make signoff SIGNOFF_FLAGS=--release``, clean clone of ``2b95f94``, build folder of r13a, 00:53 to 02:31): ECO stages ran (layout equal to e5's); pe_cluster SIGNOFF PASS (29), npu_tile SIGNOFF PASS (30), npu_tile_eco SIGNOFF FAIL (27 pass; routing, drc, goals, and record for the row committed later); every own script passes; exit status 2
+     - +0.013 (b8), +0.008 (t21), +0.0057 (e5 layout); flat +0.006
+     - 0 (sign-off)
+     - +0.003, +0.015, +0.0155; flat +0.002
+     - 0
+     - npu_tile_eco: 18 corner-spacing markers
+     - 57,352 / 59,446; 30,150 / 36,209; 29,947 / 36,227
+     - 58.70%; 72.7%; 72.75%
+     - :doc:`release_1_3`

@@ -23,8 +23,10 @@ open list and `signoff/pending`). The signed-off tile is still release 1.2's
 (commit `880ad6b`, tag `v1.2`, runs b8 and t21), which needs the software
 rule after a register reset. `make` rebuilds release 1.2 from an empty build
 folder to the same final DEF and netlists (run r13a, 20:35 to 23:54), and
-`make signoff` then builds and judges the ECO (`doc/release.rst`, Release
-1.3).
+`make signoff` then builds and judges the ECO. Release 1.3's release run
+(r13, commit `2b95f94`) gives SIGNOFF PASS for `pe_cluster` and `npu_tile`,
+SIGNOFF FAIL for `npu_tile_eco`, passes every own script and exits with
+status 2 (`doc/release.rst`, Release 1.3).
 
 Release 1.2 recovers the partition's hold buffers: its flow orders each
 scan chain on the built clock tree before hold repair, frees the kit's
