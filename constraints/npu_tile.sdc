@@ -61,7 +61,7 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports irq]
 
 # Budget the core scan ports
 # Leave scan_en and test_mode free here, to let the flow repair hold on the shift paths.
-# Each sign-off mode holds them by case analysis.
+# Mode func holds both at 0, and mode shift times them at the shift clock.
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 420 $core_scan_inputs

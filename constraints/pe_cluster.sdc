@@ -49,7 +49,7 @@ set_output_delay {*}$outside -min 0 [get_ports sts_*]
 
 # Budget the scan ports
 # Leave scan_en and test_mode free here, to let the flow repair hold on the shift paths.
-# Each sign-off mode holds them by case analysis.
+# Mode func holds both at 0, and mode shift times them at the shift clock.
 set scan_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 420 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

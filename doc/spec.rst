@@ -135,10 +135,10 @@ Outlier path
 
 A weight that does not fit INT8 holds 0 in the array and is carried, as an
 INT16 weight with its position, in a lane list. Each partition has two lanes,
-each with its own 64-entry list, an INT16 x INT8 multiplier and a copy of the
-activations of columns ``x - 1`` to ``x + 2``, captured from the same ifmap
-bus as the array. A lane makes one MAC a cycle, four for each entry (one for
-each output row). The lanes finish each output-channel pair together, add
+each with its own 64-entry list, two INT16 x INT8 multipliers and a copy of
+the activations of columns ``x - 1`` to ``x + 2``, captured from the same
+ifmap bus as the array. A lane makes two MACs a cycle, one for each of two
+output rows, so an entry takes two cycles for its four output rows. The lanes finish each output-channel pair together, add
 their partial corrections in registers, and write them once into the
 correction SRAM (256 x 32), which holds an address for each output (row,
 column slot, channel) of four column positions. ``column_fold`` reads the
@@ -151,9 +151,11 @@ ready by its MAC cycle 12, the partition raises ``sts_hold``, and the tile
 sequencer stops issuing MAC cycles to all four partitions at once, so their
 column sums stay aligned for the reduction.
 
-At 10% outliers, spread at random, each partition has about 58 entries at
-16 output channels, 29 a lane, and a lane needs about 116 of its 144 cycles
-at each ``x``. A layer whose outliers in one partition do not fit two lists of
+At 16 output channels the array takes 144 cycles at each ``x``. A full list
+of 64 entries takes 128 lane cycles, and at most eight more for the pairs
+that end with a token, so a lane keeps up with the array at every list
+length that the interface allows, however the outliers fall between the
+partitions. A layer whose outliers in one partition do not fit two lists of
 64 runs as several layers over groups of output channels.
 
 Top

@@ -90,7 +90,7 @@ STAGES = {
         "sessions": ["VIEW_CORNER=slow", "VIEW_CORNER=typical", "VIEW_CORNER=fast", "VIEW_MODE=func",
                      "VIEW_MODE=shift"],
         "output_dir": "views",
-        "outputs": ["{level}.gds", "{level}.lef", "{level}.v", "{level}.sdc", "{level}_slow.lib",
+        "outputs": ["{level}.gds", "{level}.lef", "{level}.v", "{level}_slow.lib",
                     "{level}_typical.lib", "{level}_fast.lib", "{level}_slow.spef", "{level}_typical.spef",
                     "{level}_fast.spef", "{level}_func.sdc", "{level}_shift.sdc", "{level}_slow_clock.txt"],
     },

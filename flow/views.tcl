@@ -86,11 +86,11 @@ puts "Views: wrote ${design}_$corner.lib"
 file copy -force $::env(RESULTS_DIR)/6_final.spef $views_dir/${design}_$corner.spef
 puts "Views: wrote ${design}_$corner.spef"
 
-# Write the abstract, netlist, flow constraints and layout once
+# Write the abstract, netlist and layout once
+# The flow's own SDC stays out of the views, since its exceptions serve the flow only.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   file copy -force $::env(RESULTS_DIR)/6_final.v $views_dir/$design.v
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $views_dir/$design.sdc
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views_dir/$design.gds
-  puts "Views: wrote $design.lef, $design.v, $design.sdc and $design.gds"
+  puts "Views: wrote $design.lef, $design.v and $design.gds"
 }

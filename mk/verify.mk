@@ -93,7 +93,7 @@ signoff-early: ci-flow
 
 # What CI runs on every landing
 .PHONY: ci
-ci: lock signoff-function signoff-function-npu_tile_eco ci-flow signoff-early
+ci: lock signoff-function ci-flow signoff-early
 	$(PYTHON) scripts/check_floorplan.py pe_cluster
 
 # Four-state check of the tile outputs in Icarus
@@ -105,13 +105,11 @@ xcheck:
 # Full sign-off
 # =============================================================================
 #
-# Rebuilds both levels to GDS and their views and the ECO's patched tile, runs the sign-off
-# command at each level and on the patched tile, then the project's own checks. The flow's stages run one at a time, since two runs of
-# flow/stage.py on one level would share its build folder. Checks that need only a finished
-# level run beside the next flow stage: the partition's sign-off, scan flush and floorplan
-# check and the four-state check beside the tile's flow, the tile's beside its own sign-off
-# and the ECO's flow, the patched tile's beside flat timing and the measurements of the tile,
-# which read the sign-offs' parasitics, and last those of the patched tile.
+# Rebuilds both levels to GDS and their views, runs the sign-off command at each level, then
+# the project's own checks. The flow's stages run one at a time, since two runs of
+# flow/stage.py on one level would share its build folder. The partition's sign-off, scan
+# flush and floorplan check and the four-state check run beside the tile's flow, and flat
+# timing and the measurements, which read both sign-offs' parasitics, run last.
 # Every check runs even when an earlier one fails; each writes its exit code and log to
 # build/signoff-steps, and the target fails at the end if any check did or left no code.
 # SIGNOFF_FLAGS passes flags to both sign-off runs, for example --release.
@@ -139,23 +137,10 @@ SIGNOFF_CMD_measure = $(PYTHON) scripts/measure.py
 SIGNOFF_CMD_floorplan-pe_cluster = $(PYTHON) scripts/check_floorplan.py pe_cluster
 SIGNOFF_CMD_floorplan-npu_tile = $(PYTHON) scripts/check_floorplan.py npu_tile
 
-# The patched tile of ECO reg_reset_load, with the same checks as the tile
-ECO_OUT = build/signoff/npu_tile_eco
-SIGNOFF_CMD_signoff-npu_tile_eco = signoff run signoff/npu_tile_eco.toml -j $(SIGNOFF_JOBS_npu_tile) $(SIGNOFF_FLAGS)
-SIGNOFF_CMD_scan-npu_tile_eco = $(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v \
-  --chains $(ECO_REPORTS)/scan_chains.txt --block $(PE_RESULTS)/6_final.v $(PE_REPORTS)/scan_chains.txt \
-  --work build/scan/npu_tile_eco
-SIGNOFF_CMD_floorplan-npu_tile_eco = $(PYTHON) scripts/check_floorplan.py npu_tile --design $(ECO_RESULTS)/6_final.odb
-SIGNOFF_CMD_flat-timing-npu_tile_eco = $(PYTHON) scripts/flat_timing.py --top-out $(ECO_OUT) \
-  --out build/flat_timing/npu_tile_eco
-SIGNOFF_CMD_measure-npu_tile_eco = $(PYTHON) scripts/measure.py --level npu_tile --signoff $(ECO_OUT) \
-  --odb $(ECO_RESULTS)/6_final.odb --images build/measure/npu_tile_eco/img --out build/measure/npu_tile_eco
-
 SIGNOFF_PHASE1 = signoff-pe_cluster scan-pe_cluster floorplan-pe_cluster xcheck
 SIGNOFF_PHASE2 = signoff-npu_tile scan-npu_tile floorplan-npu_tile
-SIGNOFF_PHASE3 = signoff-npu_tile_eco scan-npu_tile_eco floorplan-npu_tile_eco flat-timing measure
-SIGNOFF_PHASE4 = flat-timing-npu_tile_eco measure-npu_tile_eco
-SIGNOFF_CHECKS = $(SIGNOFF_PHASE1) $(SIGNOFF_PHASE2) $(SIGNOFF_PHASE3) $(SIGNOFF_PHASE4)
+SIGNOFF_PHASE3 = flat-timing measure
+SIGNOFF_CHECKS = $(SIGNOFF_PHASE1) $(SIGNOFF_PHASE2) $(SIGNOFF_PHASE3)
 
 # One check: its output goes to the terminal and to its log, its exit code to its .rc file
 .PHONY: $(addprefix signoff-step-,$(SIGNOFF_CHECKS))
@@ -168,20 +153,14 @@ $(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%:
 signoff-flow-npu_tile:
 	$(STAGE) npu_tile views $(call FLOW_SETTINGS,npu_tile)
 
-# The ECO's layout and views, once the tile's are built
-.PHONY: signoff-flow-npu_tile_eco
-signoff-flow-npu_tile_eco:
-	$(ECO_STAGE) views
-
 .PHONY: signoff
 signoff:
 	@rm -rf $(STEP_DIR)
 	$(MAKE) abstract-pe_cluster
 	$(MAKE) views-pe_cluster
 	$(MAKE) -k -j 5 signoff-flow-npu_tile $(addprefix signoff-step-,$(SIGNOFF_PHASE1))
-	$(MAKE) -k -j 4 signoff-flow-npu_tile_eco $(addprefix signoff-step-,$(SIGNOFF_PHASE2))
-	$(MAKE) -k -j 5 $(addprefix signoff-step-,$(SIGNOFF_PHASE3))
-	$(MAKE) -k -j 2 $(addprefix signoff-step-,$(SIGNOFF_PHASE4))
+	$(MAKE) -k -j 3 $(addprefix signoff-step-,$(SIGNOFF_PHASE2))
+	$(MAKE) -k -j 2 $(addprefix signoff-step-,$(SIGNOFF_PHASE3))
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  rc=$$(cat $(STEP_DIR)/$$check.rc 2>/dev/null || echo none); \

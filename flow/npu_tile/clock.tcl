@@ -680,8 +680,9 @@ foreach entry $renames {
 spine_protect [list [spine_cfg_root_net]]
 
 # Drop the scan enable's setup checks from the flow's repair
-# Both sign-off modes hold scan_en and test_mode constant, so their setup paths at the
-# functional period are never judged, while their 10,800-sink trees in each partition
-# otherwise take the top's worst slack and most of its repair. Their hold checks stay,
-# and the written SDC carries this exception only into the flow's later stages.
+# Mode func holds scan_en and test_mode at 0, and mode shift times both trees against the
+# 10 ns shift clock, so their setup at the functional period is never judged, while their
+# 10,800-sink trees in each partition otherwise take the top's worst slack and most of its
+# repair. This also overrides the floorplan's multicycle pairs on scan_en from here on.
+# Hold checks stay. The exception stays in the flow's own SDC, which the views leave out.
 set_false_path -setup -from [get_ports {scan_en test_mode}]

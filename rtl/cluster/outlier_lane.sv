@@ -50,7 +50,7 @@ module outlier_lane (
   logic                       ready_seen;
   logic                       allowed;
   logic [2:0]                 kp;
-  logic [1:0]                 out_row;
+  logic                       row_pair;
   logic [6:0]                 pointer;
   logic                       read_pending;
   logic                       read_issue;
@@ -71,20 +71,20 @@ module outlier_lane (
   logic                       column_end;
   logic                       flush;
   logic [1:0]                 tap_slot;
-  logic [2:0]                 tap_row;
+  logic [1:0][2:0]            tap_row;
 
   logic                       select_valid;
   logic                       select_end;
-  logic [2:0]                 select_index;
+  logic [1:0]                 select_index;
   logic [15:0]                select_weight;
-  logic [7:0]                 select_activation;
+  logic [1:0][7:0]            select_activation;
   logic                       product_valid;
   logic                       product_end;
-  logic [2:0]                 product_index;
-  logic signed [15:0]         product_high;
-  logic signed [15:0]         product_low;
-  logic [31:0]                high_term;
-  logic [31:0]                low_term;
+  logic [1:0]                 product_index;
+  logic [1:0][15:0]           product_high;
+  logic [1:0][15:0]           product_low;
+  logic [1:0][31:0]           high_term;
+  logic [1:0][31:0]           low_term;
   logic [7:0][31:0]           accumulator;
   logic [7:0][31:0]           accumulated;
   logic [7:0][31:0]           result;
@@ -169,13 +169,14 @@ module outlier_lane (
   end
 
   // Decide the next issue slot
-  // The last MAC of a pair carries the pair end when the next entry is
+  // Each issue makes the MACs of two output rows, so an entry takes two cycles.
+  // The last issue of a pair carries the pair end when the next entry is
   // already known, so back-to-back pairs cost no extra cycle. A pair without
   // entries, or one whose next entry is still in the SRAM, ends with a token.
   assign pair_match = entry_valid && entry.k[3:1] == kp;
   assign list_done = !entry_valid && !next_valid && !read_pending && pointer >= list_count;
   assign next_known = next_valid || (!read_pending && pointer >= list_count);
-  assign pair_last = out_row == 2'd3 && next_known && (!next_valid || next_entry.k[3:1] != kp);
+  assign pair_last = row_pair && next_known && (!next_valid || next_entry.k[3:1] != kp);
   assign room = !result_ready && !select_end && !product_end;
   assign issue_mac = allowed && pair_match && (!pair_last || room);
   assign issue_token = allowed && !pair_match && (entry_valid || list_done) && room;
@@ -184,7 +185,7 @@ module outlier_lane (
   assign flush = win_clear || column_end;
 
   // Prefetch entries
-  assign entry_free = !entry_valid || (issue_mac && out_row == 2'd3);
+  assign entry_free = !entry_valid || (issue_mac && row_pair);
   assign entry_load = entry_free && next_valid;
   assign read_issue = !flush && !list_write && !read_pending && pointer < list_count
                    && (!next_valid || entry_load);
@@ -224,9 +225,9 @@ module outlier_lane (
   // Step rows, pairs and columns
   always_ff @(posedge gclk) begin
     if (!rst_n || flush)
-      out_row <= '0;
+      row_pair <= 1'b0;
     else if (issue_mac)
-      out_row <= out_row + 2'd1;
+      row_pair <= !row_pair;
   end
 
   always_ff @(posedge gclk) begin
@@ -243,9 +244,10 @@ module outlier_lane (
       work_slot <= work_slot + 2'd1;
   end
 
-  // Select the activation
+  // Select the activations of both rows
   assign tap_slot = work_slot + entry.kc - 2'd1;
-  assign tap_row = 3'(out_row) + 3'(entry.kr);
+  assign tap_row[0] = {1'b0, row_pair, 1'b0} + 3'(entry.kr);
+  assign tap_row[1] = {1'b0, row_pair, 1'b1} + 3'(entry.kr);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -257,9 +259,10 @@ module outlier_lane (
     end else begin
       select_valid <= issue_mac && !win_clear;
       select_end <= pair_end && !win_clear;
-      select_index <= {out_row, entry.k[0]};
+      select_index <= {row_pair, entry.k[0]};
       select_weight <= entry.weight;
-      select_activation <= activation[tap_slot][entry.c[3:2]][tap_row];
+      for (int r = 0; r < 2; r++)
+        select_activation[r] <= activation[tap_slot][entry.c[3:2]][tap_row[r]];
     end
   end
 
@@ -275,19 +278,27 @@ module outlier_lane (
       product_valid <= select_valid && !win_clear;
       product_end <= select_end && !win_clear;
       product_index <= select_index;
-      product_high <= $signed(select_weight[15:8]) * $signed(select_activation);
-      product_low <= $signed({1'b0, select_weight[7:0]}) * $signed(select_activation);
+      for (int r = 0; r < 2; r++) begin
+        product_high[r] <= $signed(select_weight[15:8]) * $signed(select_activation[r]);
+        product_low[r] <= $signed({1'b0, select_weight[7:0]}) * $signed(select_activation[r]);
+      end
     end
   end
 
   // Accumulate
-  assign high_term = {{8{product_high[15]}}, product_high, 8'd0};
-  assign low_term = {{16{product_low[15]}}, product_low};
+  // Rows 2p and 2p + 1 of channel k land in accumulators {p, 0, k} and {p, 1, k}.
+  for (genvar r = 0; r < 2; r++) begin : g_terms
+    assign high_term[r] = {{8{product_high[r][15]}}, product_high[r], 8'd0};
+    assign low_term[r] = {{16{product_low[r][15]}}, product_low[r]};
+  end
 
   always_comb begin
     accumulated = accumulator;
-    if (product_valid)
-      accumulated[product_index] = accumulator[product_index] + high_term + low_term;
+    if (product_valid) begin
+      for (int r = 0; r < 2; r++)
+        accumulated[{product_index[1], 1'(r), product_index[0]}] =
+          accumulator[{product_index[1], 1'(r), product_index[0]}] + high_term[r] + low_term[r];
+    end
   end
 
   always_ff @(posedge gclk) begin

@@ -49,6 +49,7 @@ module axil_regs (
   output logic        load_clear_toggle,
   input  logic        load_cmd_seen,
   input  logic        load_busy,
+  input  logic        load_busy_partition,
   input  logic        load_done,
   output logic [1:0]  load_target,
   output logic [1:0]  load_partition,
@@ -140,12 +141,14 @@ module axil_regs (
   assign write_status = write_listed && write_address[5:2] == ADDR_STATUS;
 
   logic layer_active;
+  logic load_pending;
   logic load_active;
   logic drain_active;
 
   // Count a pending command as busy
   assign layer_active = layer_busy || layer_cmd_toggle != layer_cmd_seen;
-  assign load_active = load_busy || load_cmd_toggle != load_cmd_seen;
+  assign load_pending = load_cmd_toggle != load_cmd_seen;
+  assign load_active = load_busy || load_pending;
   assign drain_active = drain_busy || drain_cmd_toggle != drain_cmd_seen;
 
   logic       load_to_partition;
@@ -159,8 +162,10 @@ module axil_regs (
   logic       drain_accepted;
 
   // Check the command rules
+  // A running load's target comes from the core, since a register reset clears load_to_partition mid-load.
   assign command = write_data[2:0];
-  assign layer_refused = core_in_reset || layer_active || (load_active && load_to_partition) || part_error != 4'd0;
+  assign layer_refused = core_in_reset || layer_active || (load_pending && load_to_partition) || load_busy_partition ||
+                         part_error != 4'd0;
   assign load_refused = core_in_reset || load_active || (load_target != 2'd0 && layer_active);
   assign drain_refused = core_in_reset || drain_active;
 
@@ -309,7 +314,8 @@ module axil_regs (
   end
 
   // Clear the done levels in the core
-  // A toggle flips only while its done bit reads 1, so a done that rises as the write lands stays set in either clock phase.
+  // A toggle flips only while its done bit reads 1. The core drops a clear that follows the edge at
+  // which it set done, so a done that rises as the write lands stays set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       layer_clear_toggle <= 1'b0;

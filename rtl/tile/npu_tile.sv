@@ -95,6 +95,7 @@ module npu_tile (
   logic        load_clear_toggle;
   logic        load_cmd_seen;
   logic        load_busy;
+  logic        load_busy_partition;
   logic        load_done;
   logic [1:0]  load_target;
   logic [1:0]  load_partition;
@@ -150,6 +151,7 @@ module npu_tile (
     .load_clear_toggle  (load_clear_toggle),
     .load_cmd_seen      (load_cmd_seen),
     .load_busy          (load_busy),
+    .load_busy_partition (load_busy_partition),
     .load_done          (load_done),
     .load_target        (load_target),
     .load_partition     (load_partition),
@@ -259,6 +261,7 @@ module npu_tile (
     .cfg_in_reset        (cfg_in_reset),
     .cmd_seen            (load_cmd_seen),
     .busy                (load_busy),
+    .busy_partition      (load_busy_partition),
     .done                (load_done),
     .load_target         (load_target),
     .load_partition      (load_partition),

@@ -10,6 +10,7 @@ module stream_in (
   input  logic         cfg_in_reset,
   output logic         cmd_seen,
   output logic         busy,
+  output logic         busy_partition,
   output logic         done,
 
   // Load configuration
@@ -41,6 +42,7 @@ module stream_in (
   logic       clear_seen;
   logic       start;
   logic       clear;
+  logic       just_done;
   logic       finish;
   logic [1:0] target;
   logic [1:0] partition;
@@ -62,11 +64,15 @@ module stream_in (
   end
 
   // Track busy and done
+  // A clear that arrives in the cycle after done was set comes from a W1C applied at that
+  // same edge, which read the earlier event, so it is dropped to keep the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
+      just_done <= 1'b0;
     end else begin
+      just_done <= finish;
       if (start) begin
         busy <= 1'b1;
       end else if (finish) begin
@@ -74,7 +80,7 @@ module stream_in (
       end
       if (finish) begin
         done <= 1'b1;
-      end else if (clear) begin
+      end else if (clear && !just_done) begin
         done <= 1'b0;
       end
     end
@@ -90,6 +96,10 @@ module stream_in (
       partition <= load_partition;
     end
   end
+
+  // Flag a running load into a partition
+  // The latched target survives a register reset, so the register block's command rule reads it here.
+  assign busy_partition = busy && target != 2'd0;
 
   logic         beat_valid;
   logic [127:0] beat_data;

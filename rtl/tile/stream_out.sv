@@ -35,6 +35,7 @@ module stream_out (
   logic clear_seen;
   logic start;
   logic clear;
+  logic just_done;
   logic finish;
 
   // Detect the command and done clear toggles
@@ -54,11 +55,15 @@ module stream_out (
   end
 
   // Track busy and done
+  // A clear that arrives in the cycle after done was set comes from a W1C applied at that
+  // same edge, which read the earlier event, so it is dropped to keep the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
+      just_done <= 1'b0;
     end else begin
+      just_done <= finish;
       if (start) begin
         busy <= 1'b1;
       end else if (finish) begin
@@ -66,7 +71,7 @@ module stream_out (
       end
       if (finish) begin
         done <= 1'b1;
-      end else if (clear) begin
+      end else if (clear && !just_done) begin
         done <= 1'b0;
       end
     end

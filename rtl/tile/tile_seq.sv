@@ -102,6 +102,7 @@ module tile_seq (
   logic clear_seen;
   logic start;
   logic clear;
+  logic just_done;
 
   // Follow the toggles
   // Both copies track their toggle in reset too, so a toggle seen in reset is dropped.
@@ -393,12 +394,16 @@ module tile_seq (
   end
 
   // Report busy, done and the layer time
+  // A clear that arrives in the cycle after done was set comes from a W1C applied at that
+  // same edge, which read the earlier event, so it is dropped to keep the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
+      just_done <= 1'b0;
       layer_cycles <= '0;
     end else begin
+      just_done <= layer_end;
       if (start) begin
         busy <= 1'b1;
       end else if (layer_end) begin
@@ -409,7 +414,7 @@ module tile_seq (
       end
       if (layer_end) begin
         done <= 1'b1;
-      end else if (clear) begin
+      end else if (clear && !just_done) begin
         done <= 1'b0;
       end
     end

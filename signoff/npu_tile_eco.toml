@@ -1,445 +1,0 @@
-# Patched tile sign-off configuration
-# Release 1.3 is release 1.2's routed tile with ECO reg_reset_load, so it is judged by the
-# tile's own limits and frozen against the tile that make rebuilds.
-include = "signoff/npu_tile.limits.toml"
-name = "npu_tile_eco"
-design = "designs/npu_tile_eco.json"
-patience = 6
-
-# Both clocks come from one source, cfg_clk at half the rate of core_clk
-related_clocks = [["core_clk", "cfg_clk"]]
-
-# ECO results
-# The synthesis is the patched RTL's, with release 1.2's settings, so equiv proves the layout patch against it.
-[files]
-synth = "build/eco/reg_reset_load/synth/results/asap7/npu_tile/base/1_2_yosys.v"
-odb = "build/eco/reg_reset_load/flow/results/asap7/npu_tile/base/6_final.odb"
-gds = "build/eco/reg_reset_load/flow/results/asap7/npu_tile/base/6_final.gds"
-
-# Release 1.2's routed tile
-# Only the patch's own cells may differ. Fill and decap cells are not compared.
-[frozen]
-start = "build/npu_tile/results/asap7/npu_tile/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO reg_reset_load changes the register block's LAYER_START rule on release 1.2's routed tile; ports, pins, outline, the placement of every other start cell and the clock tree stay as they are. The 16 cells under except are the old cone of the layer_cmd_toggle, s_axil_bresp[1] and start_error next states (14 gates and the repair buffers wire11287 and place5012), which the patch replaces and which nothing reads any more"
-except = ["u_regs._2057_", "u_regs._2058_", "u_regs._2060_", "u_regs._2061_", "u_regs._2063_",
-  "u_regs._2064_", "u_regs._2065_", "u_regs._2068_", "u_regs._2070_", "u_regs._2071_",
-  "u_regs._2086_", "u_regs._2087_", "u_regs._2088_", "u_regs._2153_", "u_regs.place5012",
-  "u_regs.wire11287"]
-
-# ECO targets
-# Slack may lose at most 2 ps against the rebuilt start, release 1.2's run t21 (setup +0.008 ns, hold +0.015 ns).
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.006
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.013
-
-# No start cell moves
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Macro models
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["sim/models/fakeram7_64x28.v"]
-
-# The tile's own chains are added after synthesis
-# Chains 0 to 3 pass the partitions in the RTL, so only chains 4 to 7 are listed.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
-stage = "layout"
-reason = "scan flops are swapped in after synthesis and chains 4 to 7 are stitched through them after placement, while chains 0 to 3 pass the partitions as the RTL wires them; functional mode holds scan_en and test_mode at 0"
-
-# Reset pins
-# Each reset pin is asynchronous and is sampled by a two-flop synchronizer in its own domain.
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each sampled as data by the two-flop reset_sync of its own clock"
-
-# Reset pins in mode shift
-# With scan_en free, each synchronizer's first stage also takes its scan input through the
-# scan flop's mux, so the structure check of mode func does not apply.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-to = ["u_core_reset.stage", "u_cfg_reset.stage"]
-modes = ["shift"]
-reason = "in mode shift the first stage of each reset_sync also takes its scan input through the scan flop's mux; the reset pin still reaches only that first stage, and the tester holds both resets inactive while it shifts"
-
-# Register port bits that the design does not use
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wstrb", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
-  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
-  "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "the register port ignores protection and strobes (every write updates the whole register), addresses are word-aligned, and no register field lies above bit 26"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp"]
-reason = "writes answer OKAY (00) or SLVERR (10), and reads always answer OKAY"
-
-# Sign-off modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc", "constraints/npu_tile.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/npu_tile.sdc", "constraints/npu_tile_shift.sdc"]
-
-# Routed partition and its views, one corner a session
-[[macro]]
-name = "pe_cluster"
-lef = "build/pe_cluster/views/pe_cluster.lef"
-gds = "build/pe_cluster/views/pe_cluster.gds"
-lib = { slow = "build/pe_cluster/views/pe_cluster_slow.lib", typical = "build/pe_cluster/views/pe_cluster_typical.lib", fast = "build/pe_cluster/views/pe_cluster_fast.lib" }
-
-# Supply sources at the bump pads, generated by scripts/bump_sources.py from the floorplan database
-[power]
-mode = "func"
-# VDD: 48 bumps, 192 feed points
-sources.VDD = [
-  ["M9", 19.000, 25.000],
-  ["M9", 23.000, 25.000],
-  ["M9", 27.000, 25.000],
-  ["M9", 31.000, 25.000],
-  ["M9", 69.000, 25.000],
-  ["M9", 73.000, 25.000],
-  ["M9", 77.000, 25.000],
-  ["M9", 81.000, 25.000],
-  ["M9", 119.000, 25.000],
-  ["M9", 123.000, 25.000],
-  ["M9", 127.000, 25.000],
-  ["M9", 131.000, 25.000],
-  ["M9", 169.000, 25.000],
-  ["M9", 173.000, 25.000],
-  ["M9", 177.000, 25.000],
-  ["M9", 181.000, 25.000],
-  ["M9", 219.000, 25.000],
-  ["M9", 223.000, 25.000],
-  ["M9", 227.000, 25.000],
-  ["M9", 231.000, 25.000],
-  ["M9", 269.000, 25.000],
-  ["M9", 273.000, 25.000],
-  ["M9", 277.000, 25.000],
-  ["M9", 281.000, 25.000],
-  ["M9", 319.000, 25.000],
-  ["M9", 323.000, 25.000],
-  ["M9", 327.000, 25.000],
-  ["M9", 331.000, 25.000],
-  ["M9", 369.000, 25.000],
-  ["M9", 373.000, 25.000],
-  ["M9", 377.000, 25.000],
-  ["M9", 381.000, 25.000],
-  ["M9", 419.000, 25.000],
-  ["M9", 423.000, 25.000],
-  ["M9", 427.000, 25.000],
-  ["M9", 431.000, 25.000],
-  ["M9", 469.000, 25.000],
-  ["M9", 473.000, 25.000],
-  ["M9", 477.000, 25.000],
-  ["M9", 481.000, 25.000],
-  ["M9", 519.000, 25.000],
-  ["M9", 523.000, 25.000],
-  ["M9", 527.000, 25.000],
-  ["M9", 531.000, 25.000],
-  ["M9", 569.000, 25.000],
-  ["M9", 573.000, 25.000],
-  ["M9", 577.000, 25.000],
-  ["M9", 581.000, 25.000],
-  ["M9", 19.000, 75.000],
-  ["M9", 23.000, 75.000],
-  ["M9", 27.000, 75.000],
-  ["M9", 31.000, 75.000],
-  ["M9", 69.000, 75.000],
-  ["M9", 73.000, 75.000],
-  ["M9", 77.000, 75.000],
-  ["M9", 81.000, 75.000],
-  ["M9", 119.000, 75.000],
-  ["M9", 123.000, 75.000],
-  ["M9", 127.000, 75.000],
-  ["M9", 131.000, 75.000],
-  ["M9", 169.000, 75.000],
-  ["M9", 173.000, 75.000],
-  ["M9", 177.000, 75.000],
-  ["M9", 181.000, 75.000],
-  ["M9", 219.000, 75.000],
-  ["M9", 223.000, 75.000],
-  ["M9", 227.000, 75.000],
-  ["M9", 231.000, 75.000],
-  ["M9", 269.000, 75.000],
-  ["M9", 273.000, 75.000],
-  ["M9", 277.000, 75.000],
-  ["M9", 281.000, 75.000],
-  ["M9", 319.000, 75.000],
-  ["M9", 323.000, 75.000],
-  ["M9", 327.000, 75.000],
-  ["M9", 331.000, 75.000],
-  ["M9", 369.000, 75.000],
-  ["M9", 373.000, 75.000],
-  ["M9", 377.000, 75.000],
-  ["M9", 381.000, 75.000],
-  ["M9", 419.000, 75.000],
-  ["M9", 423.000, 75.000],
-  ["M9", 427.000, 75.000],
-  ["M9", 431.000, 75.000],
-  ["M9", 469.000, 75.000],
-  ["M9", 473.000, 75.000],
-  ["M9", 477.000, 75.000],
-  ["M9", 481.000, 75.000],
-  ["M9", 519.000, 75.000],
-  ["M9", 523.000, 75.000],
-  ["M9", 527.000, 75.000],
-  ["M9", 531.000, 75.000],
-  ["M9", 569.000, 75.000],
-  ["M9", 573.000, 75.000],
-  ["M9", 577.000, 75.000],
-  ["M9", 581.000, 75.000],
-  ["M9", 19.000, 125.000],
-  ["M9", 23.000, 125.000],
-  ["M9", 27.000, 125.000],
-  ["M9", 31.000, 125.000],
-  ["M9", 69.000, 125.000],
-  ["M9", 73.000, 125.000],
-  ["M9", 77.000, 125.000],
-  ["M9", 81.000, 125.000],
-  ["M9", 119.000, 125.000],
-  ["M9", 123.000, 125.000],
-  ["M9", 127.000, 125.000],
-  ["M9", 131.000, 125.000],
-  ["M9", 169.000, 125.000],
-  ["M9", 173.000, 125.000],
-  ["M9", 177.000, 125.000],
-  ["M9", 181.000, 125.000],
-  ["M9", 219.000, 125.000],
-  ["M9", 223.000, 125.000],
-  ["M9", 227.000, 125.000],
-  ["M9", 231.000, 125.000],
-  ["M9", 269.000, 125.000],
-  ["M9", 273.000, 125.000],
-  ["M9", 277.000, 125.000],
-  ["M9", 281.000, 125.000],
-  ["M9", 319.000, 125.000],
-  ["M9", 323.000, 125.000],
-  ["M9", 327.000, 125.000],
-  ["M9", 331.000, 125.000],
-  ["M9", 369.000, 125.000],
-  ["M9", 373.000, 125.000],
-  ["M9", 377.000, 125.000],
-  ["M9", 381.000, 125.000],
-  ["M9", 419.000, 125.000],
-  ["M9", 423.000, 125.000],
-  ["M9", 427.000, 125.000],
-  ["M9", 431.000, 125.000],
-  ["M9", 469.000, 125.000],
-  ["M9", 473.000, 125.000],
-  ["M9", 477.000, 125.000],
-  ["M9", 481.000, 125.000],
-  ["M9", 519.000, 125.000],
-  ["M9", 523.000, 125.000],
-  ["M9", 527.000, 125.000],
-  ["M9", 531.000, 125.000],
-  ["M9", 569.000, 125.000],
-  ["M9", 573.000, 125.000],
-  ["M9", 577.000, 125.000],
-  ["M9", 581.000, 125.000],
-  ["M9", 19.000, 175.000],
-  ["M9", 23.000, 175.000],
-  ["M9", 27.000, 175.000],
-  ["M9", 31.000, 175.000],
-  ["M9", 69.000, 175.000],
-  ["M9", 73.000, 175.000],
-  ["M9", 77.000, 175.000],
-  ["M9", 81.000, 175.000],
-  ["M9", 119.000, 175.000],
-  ["M9", 123.000, 175.000],
-  ["M9", 127.000, 175.000],
-  ["M9", 131.000, 175.000],
-  ["M9", 169.000, 175.000],
-  ["M9", 173.000, 175.000],
-  ["M9", 177.000, 175.000],
-  ["M9", 181.000, 175.000],
-  ["M9", 219.000, 175.000],
-  ["M9", 223.000, 175.000],
-  ["M9", 227.000, 175.000],
-  ["M9", 231.000, 175.000],
-  ["M9", 269.000, 175.000],
-  ["M9", 273.000, 175.000],
-  ["M9", 277.000, 175.000],
-  ["M9", 281.000, 175.000],
-  ["M9", 319.000, 175.000],
-  ["M9", 323.000, 175.000],
-  ["M9", 327.000, 175.000],
-  ["M9", 331.000, 175.000],
-  ["M9", 369.000, 175.000],
-  ["M9", 373.000, 175.000],
-  ["M9", 377.000, 175.000],
-  ["M9", 381.000, 175.000],
-  ["M9", 419.000, 175.000],
-  ["M9", 423.000, 175.000],
-  ["M9", 427.000, 175.000],
-  ["M9", 431.000, 175.000],
-  ["M9", 469.000, 175.000],
-  ["M9", 473.000, 175.000],
-  ["M9", 477.000, 175.000],
-  ["M9", 481.000, 175.000],
-  ["M9", 519.000, 175.000],
-  ["M9", 523.000, 175.000],
-  ["M9", 527.000, 175.000],
-  ["M9", 531.000, 175.000],
-  ["M9", 569.000, 175.000],
-  ["M9", 573.000, 175.000],
-  ["M9", 577.000, 175.000],
-  ["M9", 581.000, 175.000],
-]
-# VSS: 33 bumps, 132 feed points
-sources.VSS = [
-  ["M9", 44.000, 50.000],
-  ["M9", 48.000, 50.000],
-  ["M9", 52.000, 50.000],
-  ["M9", 56.000, 50.000],
-  ["M9", 94.000, 50.000],
-  ["M9", 98.000, 50.000],
-  ["M9", 102.000, 50.000],
-  ["M9", 106.000, 50.000],
-  ["M9", 144.000, 50.000],
-  ["M9", 148.000, 50.000],
-  ["M9", 152.000, 50.000],
-  ["M9", 156.000, 50.000],
-  ["M9", 194.000, 50.000],
-  ["M9", 198.000, 50.000],
-  ["M9", 202.000, 50.000],
-  ["M9", 206.000, 50.000],
-  ["M9", 244.000, 50.000],
-  ["M9", 248.000, 50.000],
-  ["M9", 252.000, 50.000],
-  ["M9", 256.000, 50.000],
-  ["M9", 294.000, 50.000],
-  ["M9", 298.000, 50.000],
-  ["M9", 302.000, 50.000],
-  ["M9", 306.000, 50.000],
-  ["M9", 344.000, 50.000],
-  ["M9", 348.000, 50.000],
-  ["M9", 352.000, 50.000],
-  ["M9", 356.000, 50.000],
-  ["M9", 394.000, 50.000],
-  ["M9", 398.000, 50.000],
-  ["M9", 402.000, 50.000],
-  ["M9", 406.000, 50.000],
-  ["M9", 444.000, 50.000],
-  ["M9", 448.000, 50.000],
-  ["M9", 452.000, 50.000],
-  ["M9", 456.000, 50.000],
-  ["M9", 494.000, 50.000],
-  ["M9", 498.000, 50.000],
-  ["M9", 502.000, 50.000],
-  ["M9", 506.000, 50.000],
-  ["M9", 544.000, 50.000],
-  ["M9", 548.000, 50.000],
-  ["M9", 552.000, 50.000],
-  ["M9", 556.000, 50.000],
-  ["M9", 44.000, 100.000],
-  ["M9", 48.000, 100.000],
-  ["M9", 52.000, 100.000],
-  ["M9", 56.000, 100.000],
-  ["M9", 94.000, 100.000],
-  ["M9", 98.000, 100.000],
-  ["M9", 102.000, 100.000],
-  ["M9", 106.000, 100.000],
-  ["M9", 144.000, 100.000],
-  ["M9", 148.000, 100.000],
-  ["M9", 152.000, 100.000],
-  ["M9", 156.000, 100.000],
-  ["M9", 194.000, 100.000],
-  ["M9", 198.000, 100.000],
-  ["M9", 202.000, 100.000],
-  ["M9", 206.000, 100.000],
-  ["M9", 244.000, 100.000],
-  ["M9", 248.000, 100.000],
-  ["M9", 252.000, 100.000],
-  ["M9", 256.000, 100.000],
-  ["M9", 294.000, 100.000],
-  ["M9", 298.000, 100.000],
-  ["M9", 302.000, 100.000],
-  ["M9", 306.000, 100.000],
-  ["M9", 344.000, 100.000],
-  ["M9", 348.000, 100.000],
-  ["M9", 352.000, 100.000],
-  ["M9", 356.000, 100.000],
-  ["M9", 394.000, 100.000],
-  ["M9", 398.000, 100.000],
-  ["M9", 402.000, 100.000],
-  ["M9", 406.000, 100.000],
-  ["M9", 444.000, 100.000],
-  ["M9", 448.000, 100.000],
-  ["M9", 452.000, 100.000],
-  ["M9", 456.000, 100.000],
-  ["M9", 494.000, 100.000],
-  ["M9", 498.000, 100.000],
-  ["M9", 502.000, 100.000],
-  ["M9", 506.000, 100.000],
-  ["M9", 544.000, 100.000],
-  ["M9", 548.000, 100.000],
-  ["M9", 552.000, 100.000],
-  ["M9", 556.000, 100.000],
-  ["M9", 44.000, 150.000],
-  ["M9", 48.000, 150.000],
-  ["M9", 52.000, 150.000],
-  ["M9", 56.000, 150.000],
-  ["M9", 94.000, 150.000],
-  ["M9", 98.000, 150.000],
-  ["M9", 102.000, 150.000],
-  ["M9", 106.000, 150.000],
-  ["M9", 144.000, 150.000],
-  ["M9", 148.000, 150.000],
-  ["M9", 152.000, 150.000],
-  ["M9", 156.000, 150.000],
-  ["M9", 194.000, 150.000],
-  ["M9", 198.000, 150.000],
-  ["M9", 202.000, 150.000],
-  ["M9", 206.000, 150.000],
-  ["M9", 244.000, 150.000],
-  ["M9", 248.000, 150.000],
-  ["M9", 252.000, 150.000],
-  ["M9", 256.000, 150.000],
-  ["M9", 294.000, 150.000],
-  ["M9", 298.000, 150.000],
-  ["M9", 302.000, 150.000],
-  ["M9", 306.000, 150.000],
-  ["M9", 344.000, 150.000],
-  ["M9", 348.000, 150.000],
-  ["M9", 352.000, 150.000],
-  ["M9", 356.000, 150.000],
-  ["M9", 394.000, 150.000],
-  ["M9", 398.000, 150.000],
-  ["M9", 402.000, 150.000],
-  ["M9", 406.000, 150.000],
-  ["M9", 444.000, 150.000],
-  ["M9", 448.000, 150.000],
-  ["M9", 452.000, 150.000],
-  ["M9", 456.000, 150.000],
-  ["M9", 494.000, 150.000],
-  ["M9", 498.000, 150.000],
-  ["M9", 502.000, 150.000],
-  ["M9", 506.000, 150.000],
-  ["M9", 544.000, 150.000],
-  ["M9", 548.000, 150.000],
-  ["M9", 552.000, 150.000],
-  ["M9", 556.000, 150.000],
-]
