@@ -277,8 +277,17 @@ Exceptions
        and keeps the hold check on the launching edge. For the ``cfg_clk``
        registers of chain 7 the first pair would count setup in ``cfg_clk``
        cycles and hold in ``core_clk`` cycles, so the tree stage adds a pair
-       that counts both in ``cfg_clk`` cycles (5,622 ps for setup). Sign-off's mode ``shift`` is the
-       check of this exception.
+       that counts both in ``cfg_clk`` cycles (5,622 ps for setup). The pairs
+       act through placement, and the false path below overrides their setup
+       from the clock tree on. Sign-off's mode ``shift`` is the check of this
+       exception.
+   * - ``set_false_path -setup`` from ``scan_en`` and ``test_mode``
+     - the tile flow's clock tree script, never a sign-off mode
+     - mode ``func`` holds both at 0 and mode ``shift`` times both trees at the
+       100 MHz shift clock, so their setup at the functional period is never
+       judged, while their trees of about 10,800 sinks in each partition would
+       take most of the tile's repair. Hold repair still sees them. Sign-off's
+       mode ``shift`` is the check of this exception.
    * - ``set_max_delay -ignore_clock_latency 937`` from ``core_rst_n`` and
        ``cfg_rst_n``
      - ``npu_tile.sdc``
@@ -290,7 +299,11 @@ Exceptions
 
 Each reset port also has an input delay of 0 on its own clock, so that
 ``check_setup`` counts it and the bound covers the wire from the pin alone.
-There is no multicycle path, no false path inside a clock and no clock group.
+Sign-off's modes have no multicycle path, no false path inside a clock and
+no clock group. The flow-only exceptions above stay in the flow's own SDC,
+which the views leave out: the views hold the SDC of each sign-off mode
+(``npu_tile_func.sdc`` and ``npu_tile_shift.sdc``, and the same pair for the
+partition).
 The partition's ``rst_n`` comes from a register of the top and is an ordinary
 ``core_clk`` port.
 

@@ -234,9 +234,12 @@ least four cycles of its clock, with the clock running.
        ``START_ERROR`` and ``irq`` return to their reset values, and
        ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid`` and ``s_axil_rvalid`` stay low while the register
-       domain is in reset. A running layer, load or drain finishes on the
-       configuration that it latched at its start, and its done bit reads 1
-       once the register reset has ended. Done bits that were set stay set,
+       domain is in reset. A write whose handshake comes before the register
+       reset acts is applied whole or not at all, and its response may be
+       lost. An OKAY response does not show that such a write was applied.
+       A running layer, load or drain finishes on the configuration
+       that it latched at its start, and its done bit reads 1 once the
+       register reset has ended. Done bits that were set stay set,
        because they are held in the core domain. ``LIST_ERROR`` is set again
        one cycle after the reset ends if a partition still reports a list
        error. A register reset never starts or clears anything in the core
@@ -250,7 +253,10 @@ least four cycles of its clock, with the clock running.
      - An AXI4-Lite access in the first ``cfg_clk`` cycle after the register
        reset ends is served normally. A ``LAYER_START`` accepted in the first
        cycle after the core reset ends is held until all four partitions
-       report ready (``PARTITION_STATUS``), then runs.
+       report ready (``PARTITION_STATUS``), then runs. All four partitions
+       report ready at most 8 ``core_clk`` cycles after the core reset ends.
+       The held start has been taken by the core, so a register reset during
+       the hold does not cancel it.
    * - register reset during a load to a filter SRAM or a lane list
      - The load goes on and finishes on its latched configuration, and
        ``LOAD_BUSY`` reads 1 until it does. From release 1.3 on, a
@@ -496,6 +502,8 @@ and are ignored on a write.
      - 0 (core)
      - list error of partitions 0 to 3
 
+Each busy bit falls in the cycle in which its done bit is set.
+
 A reset marked "(core)" is applied by the core reset and kept through a
 register reset. Every other reset value is applied by the register reset.
 ``LAYER_SHAPE``, ``IFMAP_BASE``, ``OFMAP_BASE`` and ``REQUANT`` must hold a
@@ -509,14 +517,14 @@ the two zero values run as follows:
      - what the layer does
    * - ``ROW_GROUPS`` = 0
      - runs 256 row groups (``H`` = 1,024). The first group still takes zero
-       rows above it and the 256th zero rows below it. Ifmap and ofmap
-       addresses wrap modulo 2,048. At ``W`` = 1 the ifmap alone takes all
-       2,048 words, so the ofmap always overlaps it
+       rows above it and the 256th zero rows below it. At ``W`` = 1 the
+       ifmap alone takes all 2,048 words, so the ofmap always overlaps it
    * - ``WIDTH`` = 0
      - runs one output column (``x`` = 0) in each row group with every
        activation 0. It reads no ifmap word and writes ``K``/2 words of
-       zeros for each row group from ``OFMAP_BASE``, since a sum of 0
-       requantizes to 0 whatever ``SCALE``, ``SHIFT`` and ``RELU`` hold
+       zeros for each row group, one group after the other from
+       ``OFMAP_BASE``, ``G*K/2`` words in all. A sum of 0 requantizes to 0
+       whatever ``SCALE``, ``SHIFT`` and ``RELU`` hold
 
 Both zero values lie outside the supported layers of *Solsona-NPU
 specification*, section Supported layers, and neither the reference model
@@ -549,12 +557,15 @@ command gets SLVERR, sets ``START_ERROR`` and changes nothing else.
      - latches ``LOAD_CTRL`` and accepts read-stream beats until the beat with
        ``rd_last``; ``LOAD_DONE`` is set when that beat's last word is handed
        to its bank pair or partition, and the word is in its SRAM at most
-       two ``core_clk`` cycles later
+       two ``core_clk`` cycles later. While no layer or drain uses its banks,
+       ``LOAD_DONE`` is set at most 2 (``TARGET`` = 0), 5 (``TARGET`` = 1)
+       or 11 (``TARGET`` = 2 or 3) ``core_clk`` cycles after the last beat's
+       handshake
    * - ``DRAIN_START``
      - the core domain is in reset; a drain is busy or pending
      - latches ``DRAIN_CTRL`` and sends ``BEATS_M1`` + 1 beats on the write stream,
-       the last with ``wr_last``; ``DRAIN_DONE`` is set when the fabric has
-       accepted the last beat
+       the last with ``wr_last``; ``DRAIN_DONE`` is set, and ``DRAIN_BUSY``
+       falls, at the edge at which the fabric takes the last beat
 
 Commands reach the core as toggles and status returns as levels, so a command
 written in either phase of ``cfg_clk`` starts exactly one operation, and a done
@@ -612,8 +623,10 @@ Requests that meet on a register
    * - a write, then a read whose handshake is in any later cycle
      - the read returns the written value, and after a command the busy bit
        reads 1, and after a W1C write the cleared bit reads 0
-   * - a W1C of a done bit in the cycle in which the core sets it
-     - the bit stays set
+   * - a W1C of a done bit close to the ``core_clk`` edge at which the core
+       sets it
+     - a W1C applied at a ``cfg_clk`` edge keeps a done bit that the core
+       sets at that edge or later, and clears one set earlier
    * - a W1C of ``LIST_ERROR`` in the cycle in which a partition's error rises
      - the bit stays set
    * - a W1C of ``LIST_ERROR`` while a partition still reports its error
@@ -644,9 +657,10 @@ holds row ``4*g + r`` of channel ``2*q + h``, where ``g`` is the row group and
 ``q`` is the channel pair. Activations are signed INT8.
 
 A map of ``P`` channel pairs, ``W`` columns and ``G`` row groups lies at
-``BASE + (g*W + x)*P + q``. An ifmap has 16 channels (``P`` = 8), and an ofmap
-has ``K`` channels (``P`` = ``K``/2). An ofmap with ``K`` = 16 is therefore an
-ifmap of the next layer as it stands.
+``BASE + (g*W + x)*P + q``. Ifmap and ofmap addresses wrap modulo 2,048. An
+ifmap has 16 channels (``P`` = 8), and an ofmap has ``K`` channels (``P`` =
+``K``/2). An ofmap with ``K`` = 16 is therefore an ifmap of the next layer as
+it stands.
 
 Bank contention
 ~~~~~~~~~~~~~~~
@@ -750,10 +764,11 @@ entry is 28 bits:
    * - [27:24]
      - ``k``, output channel
 
-Entries must be in ascending order of ``k div 2``. Split each partition's
-outliers between its two lanes so that each output-channel pair is balanced.
-A lane processes its entries pair by pair. At most one entry may exist for a
-given weight position.
+Entries must be in ascending order of ``k div 2``. Entries with ``k`` of
+``K`` or more are ignored. Split each partition's outliers between its two
+lanes so that each output-channel pair is balanced. Any split gives the same
+ofmap, and a balanced one runs fastest. A lane processes its entries pair by
+pair. At most one entry may exist for a given weight position.
 
 Read stream
 -----------
@@ -786,16 +801,16 @@ a beat offered after it waits for the next ``LOAD_START``.
        partition ``PARTITION``
    * - 2 or 3, lane list
      - four slots, ``rd_data[32*n+31:32*n]`` for ``n`` = 0 to 3. Bit 31 of a
-       slot marks a valid entry and bits [27:0] hold it. Slots with bit 31 = 0
-       are skipped.
+       slot marks a valid entry, bits [27:0] hold it and bits [30:28] are
+       ignored. Slots with bit 31 = 0 are skipped.
 
 A lane list load replaces the whole list. Valid entries are numbered 0, 1, 2
 and on in order of arrival. An entry numbered 64 or more is not stored, and it
 sets the partition's list error, which ``PARTITION_STATUS`` shows and which
-sets ``STATUS.LIST_ERROR``. A list error stays until the next load of that
-lane's list or a core reset, and ``LAYER_START`` is refused while any partition
-reports one. A longer list must run as several layers over groups of output
-channels.
+sets ``STATUS.LIST_ERROR``. A load of a lane's list clears that lane's error
+as it starts, before it stores an entry. A core reset clears it too.
+``LAYER_START`` is refused while any partition reports a list error. A longer
+list must run as several layers over groups of output channels.
 
 Write stream
 ------------
