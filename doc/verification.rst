@@ -85,10 +85,28 @@ change of the model or the generator.
    * - ``phase_a`` to ``phase_d``
      - 2 to 7 columns, K = 2
      - layers of different lengths
+   * - ``phase_e``
+     - 4 x 4, K = 2, 10% outliers
+     - W1C of ``LAYER_DONE`` at the end of a layer
+   * - ``skewed_lanes``
+     - 16 x 16, K = 16, 230 outliers: 84 in partition 3, 49, 49 and 48 in
+       partitions 0 to 2, 42 entries in each lane of partition 3
+     - throughput with one partition's lanes loaded well above the others
+   * - ``full_lanes``
+     - 16 x 16, K = 16, 230 outliers: 128 in partition 0, 34 in each other
+       partition, 64 entries in each lane of partition 0
+     - throughput with full lane lists
    * - ``edge_small``, ``edge_extreme``
      - ``SHIFT`` 0 with ReLU and unaligned bases, then one column, K = 6,
        ``SHIFT`` 31 and INT16 extremes
      - format edges
+
+In ``skewed_lanes`` and ``full_lanes`` the outliers of each partition are
+spread evenly over its eight output-channel pairs, and the model splits each
+pair evenly between the two lanes, so that a lane of partition 0 in
+``full_lanes`` holds 8 entries of every pair. The generator fails if either
+case has other than 230 outliers or other than the stated entries in the lanes
+of its heavy partition.
 
 The lane lists of ``late_corrections`` are not split by the model, because
 the case needs them unbalanced. The generator therefore rebuilds the layer's
@@ -166,7 +184,8 @@ These checks run in every cycle of every run:
        waits for ``bready`` or ``rready`` changes
    * - watchdog
      - a run is still going after 30,000 ``core_clk`` cycles (40,000 for
-       ``core_reset``, 60,000 for ``workload``, 120,000 for ``phases``)
+       ``core_reset``, 50,000 for ``outliers``, 60,000 for ``workload``,
+       120,000 for ``phases``)
 
 Runs
 ----
@@ -218,7 +237,8 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        the first ``cfg_clk`` cycle after it are served, the read shows the
        three done bits, ``LAYER_DONE`` and ``LOAD_DONE`` stay set, no layer or
        load starts, the whole buffer is unchanged, and the next loads and
-       layer run as usual.
+       layer run as usual. Last, a register reset during a filter load, with
+       a ``LAYER_START`` that must be refused (see below).
    * - ``+test=backpressure``
      - Random gaps on ``rd_valid`` and ``wr_ready`` (40% each), beats offered
        before any load is armed, a 40-cycle stall in mid-load and in
@@ -229,7 +249,8 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        register accepted together, multi-bit ``CTRL`` refused, W1C, ``irq``
        against ``IRQ_ENABLE``, busy bits from the write response, refused
        loads, drains and layers, held ``bready`` and ``rready``, and a layer
-       whose registers are rewritten while it runs.
+       whose registers are rewritten while it runs. Then the W1C sweeps of
+       ``LOAD_DONE`` and ``DRAIN_DONE`` (see below).
    * - ``+test=contention``
      - A buffer load and a drain of words that the layer does not touch, both
        run while the layer runs. A filter load during the layer is refused.
@@ -237,7 +258,11 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
    * - ``+test=outliers``
      - The ``cluster``, ``cluster_late``, ``both_lanes`` and
        ``late_corrections`` cases, in that order without a reset between
-       them.
+       them. Then ``skewed_lanes`` and ``full_lanes``, each loaded before its
+       start and timed like the workload. Each checks its ofmap, prints
+       ``FIGURE skewed_lanes_macs_per_cycle`` or ``FIGURE
+       full_lanes_macs_per_cycle``, and fails above 10,842 cycles from its
+       start to its interrupt.
    * - ``+test=list_overflow``
      - A 65-entry lane list sets the list error of partition 0 and
        ``LIST_ERROR``, and ``LAYER_START`` is refused. A core reset clears the
@@ -247,7 +272,8 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
      - Four layers of different lengths, each started twice after different
        delays. Each start gives exactly one layer and one interrupt, a second
        start during the layer is refused, and ``LAYER_CYCLES`` must end on
-       both parities over the run. A last layer of over 65,536 cycles (232
+       both parities over the run. Then the W1C sweep of ``LAYER_DONE`` on
+       ``phase_e`` (see below). A last layer of over 65,536 cycles (232
        columns, K = 16) checks the upper half of ``LAYER_CYCLES``.
    * - ``+test=formats``
      - ``SHIFT`` 0 with ReLU, unaligned ``IFMAP_BASE`` and odd ``OFMAP_BASE``,
@@ -256,26 +282,71 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        loaded in two parts, and a load and a drain that wrap around the end
        of the buffer.
 
-Release 1.3 adds one case to the end of the ``cfg_reset`` run with ECO
-reg_reset_load. The locked testbench stays as it is, and the case is a patch
-of added lines that make applies to a copy of the testbench
-(``make eco-bench``). The case overwrites the filter image of partition 0
-and the ofmap words of ``small`` with random data, starts the real filter
-load of partition 0 and holds the read stream after four of its nine beats.
-A register reset is then applied and released. A ``LAYER_START`` written
-while ``LOAD_BUSY`` still reads 1 must get SLVERR and set ``START_ERROR``, and
-``LAYER_BUSY`` and ``LAYER_DONE`` must stay 0 while the load is held for 300
-more cycles. Once the load ends with ``LOAD_DONE``, a ``LAYER_START`` must be
-accepted and the drained ofmap must match the model. On release 1.2's RTL the
-run fails at the SLVERR check (``make eco-bench-fails``), and
-``make eco-test-patch-check`` fails if the patch changes or removes a line of
-the locked testbench.
+The last case of the ``cfg_reset`` run comes from ECO reg_reset_load. It
+overwrites the filter image of partition 0 and the ofmap words of ``small``
+with random data, starts the real filter load of partition 0 and holds the
+read stream after four of its nine beats. A register reset is then applied
+and released. A ``LAYER_START`` written while ``LOAD_BUSY`` still reads 1 must
+get SLVERR and set ``START_ERROR``, and ``LAYER_BUSY`` and ``LAYER_DONE`` must
+stay 0 while the load is held for 300 more cycles. Once the load ends with
+``LOAD_DONE``, a ``LAYER_START`` must be accepted and the drained ofmap must
+match the model. Release 1.2's RTL fails the run at the SLVERR check.
 
 Note that ``cfg_clk`` has only one phase relation to ``core_clk``, so a
 register write always lands on the same ``core_clk`` phase. The ``phases``
 run therefore varies the delay before each start and the length of each
 layer, and uses the parity of ``LAYER_CYCLES`` to show that layers ended on
 both phases.
+
+W1C at the edge that sets a done bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A W1C of a done bit applied at a ``cfg_clk`` edge must keep the bit when the
+core sets it at that edge or later, and clear it when the core set it earlier,
+whatever the bit held before. A register write is applied two ``core_clk``
+cycles after its handshake. The bench therefore measures once how many cycles
+a write posted on a ``cfg_clk`` edge takes to its handshake, and then posts
+each W1C so that it is applied at a known edge.
+
+Each sweep moves the event that sets the bit across that edge and runs every
+position twice, once with the bit set before the operation and once with it
+clear. Both runs must end with the same bit, and ``irq`` must follow it.
+Across the sweep the W1C must first clear the bit and then keep it, with a
+single change, which also shows that the window held the edge at which the
+bit is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - run
+     - operation
+     - what moves
+     - positions
+   * - ``DRAIN_DONE``
+     - ``axi``
+     - one-beat drain of words ``0x640`` and ``0x641``
+     - the take of the beat, through ``wr_ready``
+     - take from 3 cycles before to 2 cycles after the W1C's edge
+   * - ``LOAD_DONE``
+     - ``axi``
+     - one-beat buffer load of the same words
+     - the take of the beat, through ``rd_valid``
+     - take from 4 cycles before to 1 cycle after the W1C's edge
+   * - ``LAYER_DONE``
+     - ``phases``
+     - the ``phase_e`` layer
+     - the W1C, in steps of two cycles
+     - from 6 cycles before to 4 cycles after the start's handshake plus
+       ``LAYER_CYCLES`` plus two
+
+A drain sets ``DRAIN_DONE`` at the take of its last beat, which the pins show,
+so that sweep also checks the rule itself. ``DRAIN_DONE`` must read 1 exactly
+when the take is at the W1C's edge or later, and with the bit set before and
+the take at that edge ``irq`` must not fall. The edges that set ``LOAD_DONE``
+and ``LAYER_DONE`` lie inside the core, so those sweeps rest on the comparison
+of the two runs. The layer starts on a ``cfg_clk`` edge, so its W1C can meet
+its end only when ``LAYER_CYCLES`` is even, and the run fails if it is odd.
 
 Resets and command toggles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +394,8 @@ Limits of the bench
 
 The bench sees only the pins, so the following are not checked:
 
-* a W1C write in the very cycle in which the core sets the same bit,
+* the edge at which the core sets ``LOAD_DONE`` or ``LAYER_DONE``, which
+  the W1C sweeps reach only through their results,
 * the order in which the banks serve colliding requests (only the data is
   checked),
 * whether the core reset of ``core_reset`` falls in a hold (the ``cluster``
@@ -433,7 +505,7 @@ The first miss stops the run. At the end each instance prints
 ``correction check <instance>: N reads checked, M misses``. A run passes
 when it prints ``BENCH PASS``, no ``%Error`` line, and a non-zero count with
 no miss for all four partitions. In the twelve runs each partition checks
-from 96 reads (``formats``) to 30,056 (``phases``). Note that a fault behind
+from 96 reads (``formats``) to 30,656 (``phases``). Note that a fault behind
 ``read_data``, in the fold's register bank or its adders, is left to the
 output comparison.
 

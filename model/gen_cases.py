@@ -376,6 +376,34 @@ def build_cases():
     late_case.invalid_share = 0.25
     late_case.check_corrections = True
     cases.append(late_case)
+
+    # Layer of four columns for the W1C of LAYER_DONE at the edge that sets it
+    rng = np.random.default_rng(20)
+    ifmap, weights = model.random_layer(rng, 4, 1, 2, 0.10)
+    phase_e = Case("phase_e", "Phase layer: 4 x 4 ifmap, K = 2", requantized(model.Layer(ifmap, weights)), 20)
+    phase_e.invalid_share = 0.25
+    cases.append(phase_e)
+
+    # Reference layers with 10% outliers skewed towards one partition
+    # Each partition's outliers are spread evenly over its eight pairs, the pairs with one more rotated
+    # from partition to partition, and the model splits every pair evenly between the two lanes.
+    for name, title, seed, totals, heavy, lane_entries in (
+            ("skewed_lanes", "Skewed outliers: reference layer, 230 outliers, 84 in partition 3, 42 a lane", 21,
+             (49, 49, 48, 84), 3, 42),
+            ("full_lanes", "Full lane lists: reference layer, 230 outliers, 128 in partition 0, 64 a lane", 22,
+             (128, 34, 34, 34), 0, 64)):
+        rng = np.random.default_rng(seed)
+        ifmap, weights = model.random_layer(rng, 16, 4, 16, 0.0)
+        for p, total in enumerate(totals):
+            extra = total % 8
+            for kp in range(8):
+                pair_cluster(rng, weights, p, kp, total // 8 + int((kp - p) * extra % 8 < extra))
+        case = Case(name, title, requantized(model.Layer(ifmap, weights)), seed)
+        cases.append(case)
+        lanes = [len(lane) for lane in case.layer.lane_lists()[heavy]]
+        if case.layer.outliers != 230 or lanes != [lane_entries, lane_entries]:
+            raise ValueError("case %s has %d outliers, %s entries in the lanes of partition %d"
+                             % (name, case.layer.outliers, lanes, heavy))
     return cases
 
 
