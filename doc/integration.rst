@@ -33,7 +33,7 @@ Outline
      - die inset by 1.08 um on every side (111,868 um2)
      - run t8
    * - orientation
-     - R0 only, with the package's VDD bumps at (25 + 50i, 25 + 50j) um in
+     - R0 only, with the package's bump array at (25 + 50i, 25 + 50j) um in
        the tile's own coordinates
      - top power grid script
    * - metal
@@ -44,8 +44,9 @@ Outline
      - views script
 
 The power straps under the bumps are drawn for the R0 position. A mirrored or
-rotated tile would put its straps off the bump lattice, so place it at R0 on a
-50 um step of the package lattice.
+rotated tile would put its straps off the bump columns, so place it at R0 with
+its site (25, 25) um on a ``VDD`` bump of the package. A shift of an odd
+number of columns would put each rail's straps under the other rail's bumps.
 
 Inside the outline
 ~~~~~~~~~~~~~~~~~~
@@ -142,8 +143,9 @@ Power
 -----
 
 The tile has one supply pair, ``VDD`` and ``VSS``, at the ASAP7 nominal
-0.7 V. It is fed from the package bumps, which lie on a 50 um lattice for each
-rail, the ``VSS`` lattice offset by 25 um in x and y.
+0.7 V. It is fed from the package bumps, which lie on one array at a 50 um
+pitch over the whole tile. Each column of the array carries one rail, and the
+columns alternate, starting with ``VDD`` at x = 25 um.
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +155,21 @@ rail, the ``VSS`` lattice offset by 25 um in x and y.
      - bumps over the die
      - feed points in sign-off
    * - ``VDD``
-     - (25 + 50i, 25 + 50j), i = 0 to 11, j = 0 to 3
-     - 48
+     - (25 + 100i, 25 + 50j), i = 0 to 5, j = 0 to 3
+     - 24
      - |fig-vdd-feed-points|
    * - ``VSS``
-     - (50 + 50i, 50 + 50j), i = 0 to 10, j = 0 to 2
-     - 33
+     - (75 + 100i, 25 + 50j), i = 0 to 5, j = 0 to 3
+     - 24
      - |fig-vss-feed-points|
 
-Each bump has a 16 um square pad. Vertical M9 straps of its rail run the full
-height of the tile under every pad column, |fig-pad-straps| under each pad,
-and M8 straps of alternating rails cross them over the whole tile. The
-sign-off configuration feeds each rail at one point on each of its M9 straps
-under each pad. The tile's layout holds these straps but no pad, so your bump
-and redistribution layers must land on them.
+Each bump has a 16 um square pad. Along every bump column, up to twelve
+vertical M9 straps of the column's rail, 1.8 um wide at a 4 um pitch, run the
+full height of the tile, |fig-pad-straps| under each pad. M8 straps 1.8 um
+wide alternate between the rails every 4 um over the whole tile. The sign-off
+configuration feeds each rail at one point on each of its M9 straps under each
+pad. The tile's layout holds these straps but no pad, so your bump and
+redistribution layers must land on the straps under each pad.
 
 Below M8, M7 straps 0.544 um wide run over the whole tile at a 4.48 um pitch
 (run t11). The band has M5 straps every 4.992 um and M6 straps every
@@ -566,8 +569,8 @@ registers -4.3 ps from the tile's ``core_clk`` registers at SS (run t21,
 
 .. |fig-partition-run| replace:: b8
 .. |fig-tile-run| replace:: t21
-.. |fig-vdd-feed-points| replace:: 192 (four a bump)
-.. |fig-vss-feed-points| replace:: 132 (four a bump)
+.. |fig-vdd-feed-points| replace:: 96 (four a bump)
+.. |fig-vss-feed-points| replace:: 96 (four a bump)
 .. |fig-pad-straps| replace:: four M9 straps of 1.8 um at a 4 um pitch
 .. |fig-tile-power| replace:: 193.2 mW (run t21, typical corner, each partition at 38.69 mW)
 .. |fig-partition-power| replace:: 38.69 mW (run b8, typical corner)

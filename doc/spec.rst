@@ -513,15 +513,20 @@ pitch costs almost no routing. The tile joins the M6 pins from its M7 straps.
      - budget
      - derivation
    * - bumps and M9
-     - four 1.8 um M9 straps every 4 um under each 16 um pad, along every
-       bump column
-     - 5 mV
-     - about 8 mA a VSS bump, spread over four 1.8 um feed squares, and up to
-       40 um of column to the nearest bump row of the rail
+     - one 50 um array, whole columns alternating VDD and VSS; up to twelve
+       1.8 um M9 straps every 4 um along each column, four of them under each
+       16 um pad
+     - 3 mV
+     - about 11.5 mA a bump (run t21's 193.2 mW over 24 bumps of a rail),
+       spread over four 1.8 um feed squares, and up to 25 um of column to the
+       nearest bump
    * - M8
-     - 1.8 um, VDD and VSS alternating every 5 um over the whole tile
-     - 2 mV
-     - 31 uA/um on 0.22 ohm/um, up to 25 um from an M9 column of its net
+     - 1.8 um, VDD and VSS alternating every 4 um over the whole tile, 2.2 um
+       apart
+     - 6 mV
+     - 25 uA/um on 0.22 ohm/um over the partitions, fed from columns 100 um
+       apart, and at the tile's east (VDD) and west (VSS) ends from one side
+       over up to 52 um
    * - M7
      - 0.544 um, each supply every 4.48 um, under the 0.64 um width limit
        (run t9's 1.2 um every 9.984 um broke it); the same 24% of M7
@@ -541,6 +546,10 @@ pitch costs almost no routing. The tile joins the M6 pins from its M7 straps.
        side edges, joined to its M4 rails and the M6 straps
      - 2 mV
      - 4 mA a bank
+
+No point takes every budget at once. Over the partitions the bumps, M9, M8,
+M7 and the partitions' pins add to 12 mV, and in the band, where the current
+density is under half the partitions', M8 takes about 3 mV.
 
 The widths of M8 and M9 stay below 1.805 um, where the LEF asks for two cuts
 in every via, and below the 2 um width limit. M8 and M9 carry only power. A

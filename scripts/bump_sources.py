@@ -9,8 +9,9 @@ import sys
 import odb
 
 BUMP_PITCH = 50.0
+FIRST_BUMP = 25.0
 PAD = 16.0
-FIRST = {"VDD": 25.0, "VSS": 50.0}
+COLUMN_NETS = ["VDD", "VSS"]
 
 
 def straps(block, net_name):
@@ -37,26 +38,27 @@ def main():
 
     print("[power]")
     print('mode = "func"')
-    for net, first in FIRST.items():
+    for index, net in enumerate(COLUMN_NETS):
         lines = straps(block, net)
         if not lines:
             sys.exit(f"bump_sources: no M9 straps on {net}")
         points = []
         bumps = 0
 
-        # Walk the bump lattice of the rail
-        y = first
-        while y < height:
-            x = first
-            while x < width:
+        # Walk the bump columns of the rail
+        x = FIRST_BUMP + index * BUMP_PITCH
+        while x < width:
+            y = FIRST_BUMP
+            while y < height:
                 bumps += 1
                 under = [line for line in lines if abs(line[0] - x) <= PAD / 2]
                 if not under:
                     sys.exit(f"bump_sources: no {net} strap under the bump at ({x}, {y})")
                 for strap_x, low, high in under:
                     points.append((strap_x, min(max(y, low), high)))
-                x += BUMP_PITCH
-            y += BUMP_PITCH
+                y += BUMP_PITCH
+            x += len(COLUMN_NETS) * BUMP_PITCH
+        print(f"# {net}: {bumps} bumps, {len(points)} feed points", file=sys.stderr)
         print(f"# {net}: {bumps} bumps, {len(points)} feed points")
         print(f"sources.{net} = [")
         for strap_x, strap_y in points:

@@ -31,11 +31,12 @@ export BANK_PIN_CHANNEL = 20
 export MACRO_ROWS_HALO_X = 5
 export BAND_CENTRE_WIDTH = 58
 export STRAP_PITCH = 10
-# Run t8 dropped 4.71% (VDD) and 5.69% (VSS) with two 1.6 um straps under each pad and no
-# M8 or M9 between pads; the derivation in the specification sizes this mesh.
+# The derivation in the specification sizes this mesh. M8 is as dense as pdngen allows, since
+# with one bump column of each net every 100 um it carries each rail up to 50 um across.
 export M9_STRAPS_PER_PAD = 4
+export M9_STRAPS_BESIDE_PAD = 4
 export M9_PAD_PITCH = 4
-export M8_STRAP_PITCH = 10
+export M8_STRAP_PITCH = 8
 # M7 straps at 0.544 um, under the deck's 0.64 um width limit (M7.W.2: run t9's 1.2 um
 # straps drew 113 markers), every 4.48 um, which keeps run t9's M7 metal share of 24%.
 export M7_STRAP_WIDTH = 0.544

@@ -33,32 +33,42 @@ add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -pitch $m7_pit
 puts "Grid: M5 every $m5_pitch um, M6 every $m6_pitch um, M7 every $m7_pitch um"
 
 # Add the M8 and M9 mesh
-# VDD bumps lie on a 50 um lattice from (25, 25) um and VSS bumps 25 um off in x and y, so
-# the bump columns alternate VDD and VSS every 25 um. Each 16 um pad gets M9_STRAPS_PER_PAD
-# straps every M9_PAD_PITCH along its column, and sign-off feeds each strap over a square of
-# its width under the pad. Straps are 1.8 um wide, under the 1.805 um at which the LEF asks
-# for two cuts in every via and below the 2 um width limit. M8 alternates VDD and VSS every
-# M8_STRAP_PITCH / 2 over the whole tile and joins every M9 strap of its net and every M7
-# strap. M8 and M9 carry power only, since signals stop at M7. pdngen places a strap's
-# centre line at its offset, and it dropped M8 and M9 straps that stood 1.2 um apart.
+# Bumps of both rails lie on one 50 um array from (25, 25) um in whole columns of one net,
+# VDD at x = 25 + 100k um and VSS at x = 75 + 100k um. M9 straps of the column's net run
+# every M9_PAD_PITCH, M9_STRAPS_PER_PAD under the 16 um pads, where sign-off feeds them, and
+# M9_STRAPS_BESIDE_PAD more on either side. M8 alternates the rails over the whole tile and
+# carries each one up to 50 um across to its columns (72 um at the east end for VDD, 75 um at
+# the west end for VSS), so it sets most of the mesh's drop.
+# Straps are 1.8 um wide, under the 1.805 um at which the LEF asks for two cuts in every via
+# and below the 2 um width limit. They stand 2.2 um apart, since pdngen dropped every VSS
+# strap on M8 and M9 when the M8 straps stood 2 um apart. pdngen places a strap's centre line
+# at its offset. M8 and M9 carry power only, since signals stop at M7.
 set bump_pitch 50.0
-set half_bump [expr {$bump_pitch / 2}]
+set first_bump 25.0
 set wide 1.8
-set pad_straps $::env(M9_STRAPS_PER_PAD)
 set pad_pitch $::env(M9_PAD_PITCH)
-foreach {net first} [list VDD $half_bump VSS $bump_pitch] {
-  for {set strap 0} {$strap < $pad_straps} {incr strap} {
-    set centre [expr {$first + ($strap - ($pad_straps - 1) / 2.0) * $pad_pitch}]
-    add_pdn_stripe -grid core -layer M9 -width $wide -pitch $bump_pitch -nets $net \
+set column_straps [expr {$::env(M9_STRAPS_PER_PAD) + 2 * $::env(M9_STRAPS_BESIDE_PAD)}]
+set m8_pitch $::env(M8_STRAP_PITCH)
+if {$pad_pitch - $wide < 2.2 || $m8_pitch / 2.0 - $wide < 2.2} {
+  error "pdn: M8 and M9 straps must stand at least 2.2 um apart"
+}
+if {($column_straps - 1) * $pad_pitch + $wide + 2.2 > $bump_pitch} {
+  error "pdn: $column_straps M9 straps every $pad_pitch um do not fit a $bump_pitch um bump column"
+}
+foreach {net column} [list VDD $first_bump VSS [expr {$first_bump + $bump_pitch}]] {
+  for {set strap 0} {$strap < $column_straps} {incr strap} {
+    set centre [expr {$column + ($strap - ($column_straps - 1) / 2.0) * $pad_pitch}]
+    add_pdn_stripe -grid core -layer M9 -width $wide -pitch [expr {2 * $bump_pitch}] -nets $net \
       -offset [format %.3f [expr {$centre - $core_x0}]]
   }
 }
-set m8_pitch $::env(M8_STRAP_PITCH)
-foreach {net first} [list VDD $half_bump VSS [expr {$half_bump + $m8_pitch / 2.0}]] {
+
+# Put a VDD and a VSS strap a quarter pitch either side of each bump row
+foreach {net first} [list VDD [expr {$first_bump - $m8_pitch / 4.0}] VSS [expr {$first_bump + $m8_pitch / 4.0}]] {
   add_pdn_stripe -grid core -layer M8 -width $wide -pitch $m8_pitch -nets $net \
     -offset [format %.3f [expr {fmod($first - $core_y0, $m8_pitch)}]]
 }
-puts "Grid: $pad_straps M9 straps under each bump pad, M8 every [expr {$m8_pitch / 2.0}] um"
+puts "Grid: $column_straps M9 straps along each bump column, M8 every [expr {$m8_pitch / 2.0}] um"
 
 # Join the layers
 # The via cut pitches above M6 keep the via arrays within the deck's spacing rules.
