@@ -423,8 +423,8 @@ level.
    * - ``npu_tile_slow.spef``, ``npu_tile_typical.spef``,
        ``npu_tile_fast.spef``
      - parasitics of the final layout
-   * - ``npu_tile.sdc``
-     - the flow's final constraints, with ``scan_en`` and ``test_mode`` free
+   * - ``npu_tile_func.sdc``, ``npu_tile_shift.sdc``
+     - constraints of the two sign-off modes, with clocks propagated
 
 .. list-table::
    :header-rows: 1
@@ -452,20 +452,14 @@ extraction rules. Every SRAM arc rests on the SRAMs' typical-only view at
 all three corners, and every partition arc on the partition's views, so the
 models are estimates.
 
-The views hold one SDC. Build the constraints of each mode from it as
-sign-off does:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - add to ``npu_tile.sdc``
-   * - ``func``
-     - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
-   * - ``shift``
-     - both clocks redefined at 10 ns, and every port budget except the
-       resets set again to 3.0 ns input and output on its own clock, with
-       ``scan_en`` and ``test_mode`` left free
+Each SDC holds exactly what sign-off reads in its mode (*Solsona-NPU timing
+constraints*, section Modes). Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0. Mode ``shift`` redefines both clocks at 10 ns, sets every
+port budget except the resets to 3.0 ns on its own clock, and leaves
+``scan_en`` and ``test_mode`` free, so the scan enable and test mode trees
+are timed at the shift clock. The flow's own exceptions, a setup false path
+on both ports and multicycle pairs on ``scan_en``, serve only its repair and
+are not in the views.
 
 Known limits of this release
 ----------------------------
@@ -484,10 +478,10 @@ is accepted with OKAY, and the layer runs while the load writes. Filter reads
 that meet a load write are lost, and a lane list load replaces the list under
 the running lanes, so the layer's ofmap is undefined. Software for those
 releases must wait for ``LOAD_BUSY`` = 0 after a register reset before it
-starts a layer. Release 1.3 refuses that ``LAYER_START`` with SLVERR and
-``START_ERROR`` (ECO reg_reset_load, *Solsona-NPU specification*), so it
-needs no such rule, and its ``cfg_reset`` testbench run covers the case with
-a filter load.
+starts a layer. Release 1.3's patched tile and every later release refuse
+that ``LAYER_START`` with SLVERR and ``START_ERROR``, so they need no such
+rule, and the ``cfg_reset`` testbench run covers the case with a filter
+load.
 
 The items that the first full pass (runs b3 and t8) left open are listed
 below with their figures then and in the closure runs. Each is closed.

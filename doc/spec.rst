@@ -232,10 +232,9 @@ Every SRAM in the tile has a single port, and each of the following resources
 serves one request a cycle. Where requests meet, the outcome is fixed by the
 RTL as given here. The resources that the pins can reach are also given in
 *Solsona-NPU interface*, sections Bank contention and Requests that meet on a
-register. The command rules keep a layer apart from a load into a partition. Release
-1.2 and earlier make one exception, after a register reset during such a
-load, which the interface lists under Resets and which section ECO
-reg_reset_load (release 1.3) removes.
+register. The command rules keep a layer apart from a load into a partition,
+also after a register reset during such a load (section Layer start after a
+register reset).
 
 .. list-table::
    :header-rows: 1
@@ -250,12 +249,12 @@ reg_reset_load (release 1.3) removes.
    * - crossbar output register of a partition
      - an ifmap word and a filter or lane-list word for the same partition
        pair
-     - the ifmap word first while the load word waits (they meet only after
-       a register reset during a partition load, in release 1.2 and earlier)
+     - the ifmap word first while the load word waits (the command rules
+       keep a layer apart from a partition load, so the two never meet)
    * - filter SRAM
      - a load write and the layer's read of the next pair's filter rows
-     - the write is served and the read is lost (they meet only after a
-       register reset during a partition load, in release 1.2 and earlier)
+     - the write is served and the read is lost (the command rules keep the
+       two apart)
    * - lane list SRAM
      - a list write and the lane's read of its next entry
      - the write takes the port, and the read waits one cycle
@@ -809,52 +808,32 @@ review finding or a failing test, and its commit names that reason.
 
 Coverage of lines and branches (at least 90%) runs in CI with the mutants.
 
-ECO reg_reset_load (release 1.3)
---------------------------------
+Layer start after a register reset
+----------------------------------
 
-Release 1.3 changes the command rule of ``LAYER_START`` by an ECO on the
-routed tile of release 1.2. The partitions are release 1.2's.
+The register block keeps its own record that an accepted load targets a
+filter SRAM or a lane list. A register reset clears that record, while the
+load goes on in the core domain and ``LOAD_BUSY`` stays 1. The read-stream
+unit therefore latches the load's target at its start, in the core domain,
+and holds it until the next load starts, and gives the register block a
+level that is high while a load runs whose latched target is not the global
+buffer. ``LAYER_START`` is refused while that level is high, or while a load
+to a filter SRAM or lane list is pending, as the register block's own record
+says. A pending command never survives a register reset, because the toggles
+are reset on both sides, so that record is needed only in the cycle before
+the core takes the command.
 
-In release 1.2 the register block keeps its own record that an accepted load
-targets a filter SRAM or a lane list, and ``LAYER_START`` is refused while
-``LOAD_BUSY`` reads 1 with that record set. A register reset clears the
-record, while the load goes on in the core domain and ``LOAD_BUSY`` stays 1,
-so a ``LAYER_START`` written before the load ends is accepted. The layer then
-runs while the load writes. A filter read that meets a load write is lost,
-and a lane list load replaces the list under the running lanes.
-
-Change
-~~~~~~
-
-The read-stream unit latches the load's target at its start, in the core
-domain, and holds it until the next load starts. A register reset never
-clears it. The unit now gives the register block one more level, high while
-a load runs whose latched target is not the global buffer. ``LAYER_START``
-is refused while that level is high, or while a load to a filter SRAM or lane
-list is pending, as the register block's own record still says. A pending
-command never survives a register reset, because the toggles are reset on
-both sides, so the record that the reset clears is needed only in the cycle
-before the core takes the command.
-
-The level is the core register ``busy`` and the latched ``target``, so the
-fix adds no register. It is a path from ``core_clk`` to ``cfg_clk`` like
+The level is the core register ``busy`` and the latched ``target``, so it
+adds no register. It is a path from ``core_clk`` to ``cfg_clk`` like
 ``LOAD_BUSY`` itself, single-cycle and without a synchronizer, as section
 Clocks and resets gives for every such path.
 
-Behaviour
-~~~~~~~~~
-
 After a register reset during a load into a filter SRAM or lane list, a
-``LAYER_START`` written before ``LOAD_BUSY`` reads 0 is refused. The write
-gets SLVERR, ``START_ERROR`` is set, ``LAYER_BUSY`` stays 0 and no layer
-starts. The load finishes on the configuration that it latched, ``LOAD_DONE``
-reads 1, and a ``LAYER_START`` written after ``LOAD_BUSY`` reads 0 is
-accepted and runs the layer on the loaded filters and lists.
-
-The layer is refused rather than held until the load ends. Refusal is the
-rule that applies to the same request without a register reset, so software
-sees one rule. A held start would need a register that survives the register
-reset in the core domain, and a second way to start a layer.
-
-Nothing else changes. With no register reset during a partition load, every
-command is accepted or refused exactly as in release 1.2.
+``LAYER_START`` written before ``LOAD_BUSY`` reads 0 therefore gets SLVERR,
+``START_ERROR`` is set, ``LAYER_BUSY`` stays 0 and no layer starts. The load
+finishes on the configuration that it latched, ``LOAD_DONE`` reads 1, and a
+``LAYER_START`` written after ``LOAD_BUSY`` reads 0 is accepted and runs the
+layer on the loaded filters and lists. The layer is refused rather than held
+until the load ends, because refusal is the rule for the same request
+without a register reset, and a held start would need a register that
+survives the register reset in the core domain.

@@ -282,8 +282,8 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        loaded in two parts, and a load and a drain that wrap around the end
        of the buffer.
 
-The last case of the ``cfg_reset`` run comes from ECO reg_reset_load. It
-overwrites the filter image of partition 0 and the ofmap words of ``small``
+The last case of the ``cfg_reset`` run checks the layer start after a
+register reset in a filter load. It overwrites the filter image of partition 0 and the ofmap words of ``small``
 with random data, starts the real filter load of partition 0 and holds the
 read stream after four of its nine beats. A register reset is then applied
 and released. A ``LAYER_START`` written while ``LOAD_BUSY`` still reads 1 must
