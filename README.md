@@ -159,7 +159,7 @@ Open, plainly:
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases, the four-state and scan-shift testbenches, the correction port check that `make bench` binds into every partition |
-| `eco/` | ECO reg_reset_load: the RTL and test patches, the patch check, and the scripts that derive, place, route and splice the layout patch on release 1.2's routed tile (`make eco-layout`, `make eco-bench`, `make eco-bench-fails`) |
+| `eco/` | ECO reg_reset_load of release 1.3: its patches and the scripts that derive, place, route and splice the layout patch on release 1.2's routed tile. They are outside the build and CI, and run at tag `v1.3` (commit `99457ca`) with `make eco-layout`, `make eco-bench` and `make eco-bench-fails` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow (OpenROAD flow scripts with the project's own Tcl) |
 | `scripts/` | the project's own checks: floorplan targets, four-state check, scan shift, flat timing, measurements, bump sources |
@@ -180,30 +180,24 @@ NumPy.
     make cases       # regenerate tests/cases from the model
     make place-pe_cluster report-pe_cluster check-floorplan-pe_cluster
     make views             # both levels to GDS, with LEF, Liberty by corner, netlist, SPEF and SDC by mode
-    make signoff           # both levels and the ECO (stale stages only), signoff at each, and the own checks below
-    make eco-bench eco-bench-fails eco-test-patch-check   # the ECO's testbench on the patched and on release 1.2's RTL
+    make signoff           # both levels (stale stages only), signoff at each, and the own checks below
 
 `make signoff` builds the partition to its views, then the tile, one flow
 stage at a time, and runs `signoff run` at both levels,
 `scripts/scan_shift.py` and `scripts/check_floorplan.py` at each level,
-`scripts/xcheck.py`, `scripts/flat_timing.py` and `scripts/measure.py`. A
-level's checks run beside the next flow stage: the partition's beside the
-tile's flow, the tile's beside its sign-off, flat timing beside the
-measurements. The ECO's stages (`eco/reg_reset_load/stage.py`) run beside
-the tile's sign-off, and `signoff run signoff/npu_tile_eco.toml` with the
-patched tile's scan flush, floorplan check, flat timing and measurements
-follow. Each check writes its exit code and log to
+`scripts/xcheck.py`, `scripts/flat_timing.py` and `scripts/measure.py`. The
+partition's checks run beside the tile's flow, the tile's after it, and flat
+timing and the measurements last. Each check writes its exit code and log to
 `build/signoff-steps`, every check runs even when another fails, and the
 recipe ends with status 1 if any did, so `make` reports the failed recipe
 and itself exits with status 2; with every check passed it exits 0.
-`make signoff SIGNOFF_FLAGS=--release` runs the three sign-offs with the
+`make signoff SIGNOFF_FLAGS=--release` runs both sign-offs with the
 release bars. A flow stage is redone only when the content of its inputs changed
 (`flow/stage.py`), so from an empty `build/` the target rebuilds both
 levels.
 
 `make -j 3 ci` compares the locked limits, runs `signoff` (design, bench,
-coverage, mutants) at both levels and on the patched sources of
-`npu_tile_eco`, runs the partition's flow through global
+coverage, mutants) at both levels, runs the partition's flow through global
 placement with its placement checks, runs `signoff --early` on the placed
 partition and the synthesized top, and holds the placed partition to its
 floorplan and scan targets. `build/` holds every product; it may be a link
