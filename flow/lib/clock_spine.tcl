@@ -61,8 +61,43 @@ proc spine_place {inst x y} {
   }
   lassign [$chosen getOrigin] row_x row_y
   set site_width [[$chosen getSite] getWidth]
-  set left [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+  set width [$master getWidth]
+  set left [expr {round($x * $dbu - $width / 2.0)}]
   set left [expr {$row_x + round(double($left - $row_x) / $site_width) * $site_width}]
+
+  # Step off the row's fixed cells
+  # A tap cell under the ideal spot stops detailed placement (DPL-0033, tile run t22), so the
+  # cell takes the nearest free sites instead.
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [lsearch -exact {FIRM LOCKED COVER} [$other getPlacementStatus]] < 0} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box yMin] < $row_y + [[$chosen getSite] getHeight] && [$box yMax] > $row_y} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set found 0
+  for {set step 0} {$step <= 200 && !$found} {incr step} {
+    foreach candidate [list [expr {$left - $step * $site_width}] [expr {$left + $step * $site_width}]] {
+      set clear 1
+      foreach span $fixed {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set left $candidate
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    utl::error FLW 993 "Spine: no free sites near x = $x um for [$inst getName]"
+  }
   $inst setOrient [$chosen getOrient]
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
