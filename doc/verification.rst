@@ -68,9 +68,10 @@ change of the model or the generator.
      - a layer started in the first cycle after a core reset, which empties
        the lane lists
    * - ``cluster_late``
-     - 8 x 4, K = 4, 16 outliers in pair 1 of partition 1 and none in pair 0
+     - 4 x 4, K = 4, 16 outliers in pair 1 of partition 1 and none in pair 0
      - corrections of a later pair that are not ready when an earlier layer
-       has left its fold banks full
+       has left its fold banks full, and with padded lane lists a hold that
+       partition 1 raises alone
    * - ``both_lanes``
      - 8 x 4, K = 4, outputs whose corrections come from both lanes
      - lane sum before the correction store
@@ -258,9 +259,10 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
    * - ``+test=outliers``
      - The ``cluster``, ``cluster_late``, ``both_lanes`` and
        ``late_corrections`` cases, in that order without a reset between
-       them. Then ``skewed_lanes`` and ``full_lanes``, each loaded before its
-       start and timed like the workload. Each checks its ofmap, prints
-       ``FIGURE skewed_lanes_macs_per_cycle`` or ``FIGURE
+       them, with ``cluster_late`` run a second time on padded lane lists
+       (see below). Then ``skewed_lanes`` and ``full_lanes``, each loaded
+       before its start and timed like the workload. Each checks its ofmap,
+       prints ``FIGURE skewed_lanes_macs_per_cycle`` or ``FIGURE
        full_lanes_macs_per_cycle``, and fails above 10,842 cycles from its
        start to its interrupt.
    * - ``+test=list_overflow``
@@ -281,6 +283,18 @@ the workload case and the random gaps with ``+seed=N`` (1 by default).
        extremes, decoy lane lists replaced by the real ones, filter images
        loaded in two parts, and a load and a drain that wrap around the end
        of the buffer.
+
+For the second ``cluster_late`` layer the bench adds 24 entries of weight 0
+to pair 1 of each lane list of partition 1, at positions that the case leaves
+free, after that pair's own entries. They change no sum, so the expected
+ofmap is the case's own. The lanes of partition 1 then need about 64 cycles
+for pair 1 of every column while the array needs 36 for the column, so
+partition 1 alone raises ``sts_hold`` at every pair 1 step, for 39 to 46
+cycles each. All four partitions hold together only at the first step of the
+layer. The layer starts with the fold banks that the first ``cluster_late``
+layer left full. A partition that lowers its hold before the step's
+corrections are in its fold, or that takes a bank of the previous layer as
+loaded, folds wrong corrections into the ofmap or never ends the layer.
 
 The last case of the ``cfg_reset`` run checks the layer start after a
 register reset in a filter load. It overwrites the filter image of partition 0 and the ofmap words of ``small``
@@ -418,11 +432,12 @@ resolve single products.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off mutation check of release 1.0 (runs b7 and t15) lists four
-survivors at the tile and five at the partition. Each was applied by hand to
-a copy of the RTL, with the RTL assertions removed as the check removes them,
-and all 12 bench runs passed on every one. None was killed, and no test was
-added. Eight change nothing that the specification defines:
+The sign-off mutation check of the release 1.4 RTL leaves four survivors at
+the tile and five at the partition, so all 12 bench runs pass with each of
+them in place. Their effect was found by applying the mutant by hand to a copy
+of the RTL, with the RTL assertions removed as the check removes them. No test
+was added for these nine. Eight change nothing that the specification
+defines:
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +449,7 @@ added. Eight change nothing that the specification defines:
      - ``product_valid`` stays 1 out of reset
      - only the channel-0 bytes of ``reduce_data`` change in idle cycles,
        and a write request always follows a real channel-1 cycle
-   * - tile, ``axil_regs`` line 126
+   * - tile, ``axil_regs`` line 127
      - read address taken when ``read_ready`` is low
      - AXI4-Lite holds ``araddr`` until the handshake, so the address
        sampled one cycle early is the same
@@ -460,22 +475,25 @@ added. Eight change nothing that the specification defines:
      - one byte of slot 3 keeps its value through reset
      - every ``win_clear`` clears slot 3 before a lane reads it
 
-The ninth, at the tile (``outlier_lane`` line 177, ``next_known`` without
-its list-end term), changes only timing: the lane sends its pair end one
-cycle later when its list runs out, and layers take 2 to 10 cycles more
-(``chain_first`` 1,954 against 1,964 cycles). The specification gives no
-exact cycle count, and the bench checks only the throughput floor and
-``LAYER_CYCLES`` against its own count, so it stays a listed miss.
+The ninth, at the tile (``outlier_lane`` line 178, ``next_known`` without
+its list-end term, in lane 0 of ``u_cluster1``), changes only timing. The
+lane sends its pair end one cycle later when its list runs out, and some
+layers take up to 4 cycles more (``LAYER_CYCLES`` of ``phase_d`` 319
+against 315, ``chain_first`` unchanged). Every ofmap is exact. The
+specification gives no exact cycle count, and the bench checks only the
+throughput floor and ``LAYER_CYCLES`` against its own count, so it stays a
+listed miss.
 
 Further weaknesses seen while checking these survivors:
 
 * Assertions in the RTL kill no mutant, because the check removes them.
-  ``reduce_tree``'s column-copy assertion catches the line 251 mutant.
-* The ``phases`` run fails on a timing change alone. With the line 177
-  mutant in all eight lanes it failed on its same-phase check while every
-  ofmap word was right.
-* The partition's mutant score, 90% against the 85% bar, is three survivors
-  of 30, so one more survivor in the draw would fail it.
+  ``reduce_tree``'s column-copy assertion (line 374) catches the line 251
+  mutant in every run.
+* The ``phases`` run fails on a timing change alone. With the line 178
+  mutant in all eight lanes of the tile it fails on its same-phase check,
+  although every ofmap word before that check is right.
+* The partition catches 27 of its 30 mutants over all modules, one more than
+  the bar of 26 (85%), so two more survivors in its draw would fail it.
 
 Correction port check
 ---------------------
