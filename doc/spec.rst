@@ -135,9 +135,9 @@ Outlier path
 
 A weight that does not fit INT8 holds 0 in the array and is carried, as an
 INT16 weight with its position, in a lane list. Each partition has two lanes,
-each with its own 64-entry list, two INT16 x INT8 multipliers and a copy of
-the activations of columns ``x - 1`` to ``x + 2``, captured from the same
-ifmap bus as the array. A lane makes two MACs a cycle, one for each of two
+each with its own 64-entry list and two INT16 x INT8 multipliers. Both lanes
+read one window of the activations of columns ``x - 1`` to ``x + 2``,
+captured from the same ifmap bus as the array. A lane makes two MACs a cycle, one for each of two
 output rows, so an entry takes two cycles for its four output rows. The lanes finish each output-channel pair together, add
 their partial corrections in registers, and write them once into the
 correction SRAM (256 x 32), which holds an address for each output (row,
@@ -664,6 +664,10 @@ runs.
      - closure run
    * - ``pe_cluster``
      - ``filter_stage``
+     - to be filled from the synthesis report of the closure run
+     - closure run
+   * - ``pe_cluster``
+     - ``lane_window``
      - to be filled from the synthesis report of the closure run
      - closure run
    * - ``pe_cluster``

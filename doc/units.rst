@@ -145,8 +145,8 @@ refused while a layer runs; if they do, the write is served.
 Outlier path
 ~~~~~~~~~~~~
 
-``outlier_lane`` (two), ``correction_store`` and ``column_fold`` are
-designed together. Their ports are internal to the partition. They take:
+``lane_window``, ``outlier_lane`` (two), ``correction_store`` and
+``column_fold`` are designed together. Their ports are internal to the partition. They take:
 
 * the list entries (``xb_q`` words of kind 2 and 3),
 * the ifmap bus (``ifm_valid``, ``ifm_tag``, ``ifm_data``),
@@ -157,12 +157,13 @@ and they give ``col_valid``, ``col_och`` and ``col_data`` to the output
 registers, the fold's readiness to ``cluster_seq`` for the hold, the backlog
 count, busy and the list error.
 
-Each lane keeps its own copy of four columns (``x-1`` to ``x+2``) of the six
-image rows (``4*g - 1`` to ``4*g + 4``) of the four local channels, filled from
-the ifmap bus like the PE windows. It works on the current column ``x`` after
-the shift that starts it, and on ``x+1`` once ``col_ready`` has come in column
-``x``. For each entry it makes four MACs, one for each output row ``j``, with
-the activation of row ``4*g + j + kr - 1`` and column ``x + kc - 1``. The lanes
+``lane_window`` keeps one copy of four columns (``x-1`` to ``x+2``) of the
+six image rows (``4*g - 1`` to ``4*g + 4``) of the four local channels, filled
+from the ifmap bus like the PE windows, and both lanes read it. A lane works
+on the current column ``x`` after the shift that starts it, and on ``x+1``
+once ``col_ready`` has come in column ``x``. For each entry it makes four
+MACs in two cycles, two output rows ``j`` at a time, with the activation of
+row ``4*g + j + kr - 1`` and column ``x + kc - 1``. The lanes
 finish a pair together; their eight partial corrections (four rows, two
 channels) are added in registers and written once into the correction store
 at address ``{slot, kp, j, o}``. The fold reads the eight corrections of a

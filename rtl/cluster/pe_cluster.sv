@@ -204,6 +204,23 @@ module pe_cluster #(
     .sum_data  (sum_data)
   );
 
+  logic [3:0][3:0][5:0][7:0] lane_activation;
+
+  // Hold one activation window for both lanes
+  // Both lanes capture the same ifmap words into the same slots, so they share one copy.
+  lane_window u_window (
+    .clk        (core_clk),
+    .rst_n      (rst_q),
+    .test_mode  (test_mode),
+    .ifm_valid  (ifm_valid),
+    .ifm_tag    (xb_q_tag[3:0]),
+    .ifm_data   (xb_q_data[31:0]),
+    .win_clear  (win_clear),
+    .win_shift  (win_shift),
+    .x_slot     (x_slot),
+    .activation (lane_activation)
+  );
+
   // Place the outlier lanes
   for (genvar n = 0; n < 2; n++) begin : g_lane
     outlier_lane u_lane (
@@ -214,9 +231,7 @@ module pe_cluster #(
       .list_tag         (xb_q_tag),
       .list_entry_valid (xb_q_data[31]),
       .list_entry       (xb_q_data[27:0]),
-      .ifm_valid        (ifm_valid),
-      .ifm_tag          (xb_q_tag[3:0]),
-      .ifm_data         (xb_q_data[31:0]),
+      .activation       (lane_activation),
       .win_clear        (win_clear),
       .win_shift        (win_shift),
       .col_ready        (col_ready),
