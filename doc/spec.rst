@@ -809,6 +809,32 @@ review finding or a failing test, and its commit names that reason.
      - in the top's sign-off of run t8, the ``equiv`` comparison failed on
        the 16 partition ``scan_in`` pins, which stitching had rewired after
        synthesis
+   * - ``5c588b4``
+     - ``axil_regs``, ``stream_in``, ``npu_tile``
+     - ``LAYER_START`` is refused while a load into a partition runs, from
+       the target that the read-stream unit latched (section Layer start
+       after a register reset)
+     - the ``cfg_reset`` run's filter-load case: after a register reset in
+       a filter load, release 1.3's RTL accepted the start with OKAY
+   * - ``5c588b4``
+     - ``stream_in``, ``stream_out``, ``tile_seq``
+     - each unit drops a done clear that arrives in the cycle after it set
+       its done bit
+     - the W1C sweeps of the ``axi`` and ``phases`` runs: a W1C applied at
+       the edge that set a done bit cleared the new event when the bit was
+       already 1
+   * - ``5c588b4``
+     - ``outlier_lane``
+     - two MACs a cycle, one for each of two output rows, with a second
+       pair of byte multipliers
+     - the ``outliers`` run's skewed reference layers took 11,298 and 16,930
+       cycles against 10,842
+   * - ``aa763b8``
+     - ``lane_window``, ``outlier_lane``, ``pe_cluster``
+     - one activation window, read by both lanes, in place of a copy in
+       each lane
+     - partition run b9 missed the die area goal (18,323 um2 against
+       17,700) with a copy in each lane, whose contents are always equal
 
 Coverage of lines and branches (at least 90%) runs in CI with the mutants.
 
