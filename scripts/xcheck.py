@@ -17,6 +17,11 @@ TOP = "npu_tile_xcheck_tb"
 RUN_SECONDS = 300
 OLDEST_ICARUS = 13
 
+# Icarus 13 rejects variable indices into these modules' packed activation window, so they are
+# elaborated by Yosys first and simulated as its word-level Verilog. Their clock gate and SRAM
+# stay instances of the RTL modules.
+ELABORATED = ("lane_window", "outlier_lane")
+
 
 def fail(text):
     print("xcheck: FAIL %s" % text, flush=True)
@@ -59,6 +64,29 @@ def main():
             fail("no model in sim/ is named %s" % replacement.name)
         models[models.index(matches[0])] = replacement.resolve()
         print("xcheck: model %s replaced by %s" % (replacement.name, replacement), flush=True)
+
+    # Elaborate the modules that Icarus cannot read
+    yosys = shutil.which("yosys")
+    if not yosys:
+        fail("yosys not found on PATH")
+    common = [ROOT / "rtl" / "common" / name for name in ("clock_gate.sv", "sram_64x28.sv")]
+    stubs = [model for model in models if model.stem in ("ICGx1_ASAP7_75t_R", "fakeram7_64x28")]
+    for name in ELABORATED:
+        source = ROOT / "rtl" / "cluster" / (name + ".sv")
+        if source not in rtl:
+            fail("%s is not among the RTL sources" % source)
+        target = out_dir / (name + ".v")
+        script = ("read_slang %s --top %s --blackboxed-module clock_gate --blackboxed-module sram_64x28; "
+                  "hierarchy -top %s; proc; opt_clean; bwmuxmap; demuxmap; write_verilog -noattr -selected %s"
+                  % (" ".join(str(path) for path in common + stubs + [source]), name, name, target))
+        if target.exists():
+            target.unlink()
+        result = subprocess.run([yosys, "-q", "-l", str(out_dir / (name + "_yosys.log")), "-p", script],
+                                capture_output=True, text=True)
+        if result.returncode != 0 or not target.exists():
+            fail("yosys could not elaborate %s, see %s" % (name, out_dir / (name + "_yosys.log")))
+        rtl[rtl.index(source)] = target
+        print("xcheck: %s elaborated by yosys into %s" % (name, target), flush=True)
     sources = rtl + models + [BENCH]
 
     # Compile
