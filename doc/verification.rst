@@ -554,3 +554,12 @@ inputs are driven unknown. The script fails when Icarus is missing, the build
 fails or no result line appears. Note that Icarus takes an unknown ``if``
 condition as false, so an unknown inside the design that never reaches a pin
 is not seen.
+
+Icarus 13 rejects the variable indices into the packed activation window of
+``lane_window`` and ``outlier_lane``. The script therefore elaborates these
+two modules with Yosys (``read_slang``, ``proc``) and simulates the
+word-level Verilog that Yosys writes, with their clock gate and list SRAM
+kept as instances of the RTL modules. In those two modules every ``if``
+becomes a multiplexer, which passes an unknown select on as unknown, so they
+are checked more strictly than the rest of the RTL. The script fails when
+Yosys is missing or cannot elaborate them.
