@@ -420,7 +420,9 @@ The bench sees only the pins, so the following are not checked:
   the assertions in ``column_fold`` and ``cluster_seq`` check that a step's
   sums and its last MAC cycle wait for its corrections. A bench may not bind
   a checker into the design, because it also runs on netlists.
-* wrap of a filter load around address 255.
+* wrap of a filter load around address 255,
+* the partition's ``sts_busy`` and ``sts_backlog``, which the tile leaves
+  unconnected.
 
 A requantized output changes only when a fault moves its sum by about one
 output step, ``2**SHIFT / SCALE``. In most random cases this step is 20,000 to
@@ -436,8 +438,9 @@ The sign-off mutation check of the release 1.4 RTL leaves four survivors at
 the tile and five at the partition, so all 12 bench runs pass with each of
 them in place. Their effect was found by applying the mutant by hand to a copy
 of the RTL, with the RTL assertions removed as the check removes them. No test
-was added for these nine. Eight change nothing that the specification
-defines:
+was added for these nine. Seven change nothing that the specification
+defines. The table also keeps two partition mutants that this check did not
+draw, in code that moved unchanged from ``outlier_lane`` into ``lane_window``.
 
 .. list-table::
    :header-rows: 1
@@ -467,33 +470,56 @@ defines:
    * - partition, ``pe`` line 211
      - partial sums of one PE not cleared by reset
      - the first MAC cycles of every step restart both sums
-   * - partition, ``outlier_lane`` line 152
-     - one byte of lane slot 3 takes the ifmap bus during a clear
+   * - partition, ``pe_array`` line 234
+     - the column-sum clock gate loses its reset term, so the column sums
+       keep their value through a core reset and take the cleared partial
+       sums one cycle after it ends
+     - ``col_data`` carries the sums from before the reset in the first
+       cycle after a core reset, with ``col_valid`` low. ``col_data`` is
+       defined only with ``col_valid``, and the tile's reduction takes it
+       into data registers that only the valid bits qualify. Every tile
+       output is the same in every cycle of all 12 runs
+   * - partition, ``lane_window`` line 50, not drawn in this check
+     - one byte of window slot 3 takes the ifmap bus during a clear
      - the bus is zero in every cycle without a word, and no word reaches a
        partition in a clear cycle
-   * - partition, ``outlier_lane`` line 151
+   * - partition, ``lane_window`` line 49, not drawn in this check
      - one byte of slot 3 keeps its value through reset
      - every ``win_clear`` clears slot 3 before a lane reads it
 
-The ninth, at the tile (``outlier_lane`` line 178, ``next_known`` without
-its list-end term, in lane 0 of ``u_cluster1``), changes only timing. The
-lane sends its pair end one cycle later when its list runs out, and some
-layers take up to 4 cycles more (``LAYER_CYCLES`` of ``phase_d`` 319
-against 315, ``chain_first`` unchanged). Every ofmap is exact. The
+The other two change behaviour that the documents define, but at no pin of
+the tile, so they stay listed misses.
+
+The tile's ``outlier_lane`` survivor is ``next_known`` without its list-end
+term, in lane 0 of ``u_cluster1``. The check gave it as line 178, and the
+same expression is line 142 of the present ``outlier_lane``. It changes only
+timing. The lane sends its pair end one cycle later when its list runs out,
+and some layers take up to 4 cycles more (``LAYER_CYCLES`` of ``phase_d``
+319 against 315, ``chain_first`` unchanged). Every ofmap is exact. The
 specification gives no exact cycle count, and the bench checks only the
-throughput floor and ``LAYER_CYCLES`` against its own count, so it stays a
-listed miss.
+throughput floor and ``LAYER_CYCLES`` against its own count.
+
+The partition's ``column_fold`` survivor (line 164, ``capture_valid`` stuck
+at 1 in ``busy``) holds ``sts_busy`` at 1 from the first cycle after reset,
+although no lane, fold or array work is left (*Solsona-NPU interface*,
+section Partition ports). The tile leaves ``sts_busy`` unconnected and no
+register reads it, so every tile output is the same in every cycle of all 12
+runs with the mutant in place. The partition is tested only where it stands
+in the tile, and sign-off refuses a bench that reaches inside the design, so
+no run of this testbench can see the port. A bench with ``pe_cluster`` as its
+top would be needed to catch it.
 
 Further weaknesses seen while checking these survivors:
 
 * Assertions in the RTL kill no mutant, because the check removes them.
   ``reduce_tree``'s column-copy assertion (line 374) catches the line 251
   mutant in every run.
-* The ``phases`` run fails on a timing change alone. With the line 178
-  mutant in all eight lanes of the tile it fails on its same-phase check,
-  although every ofmap word before that check is right.
+* The ``phases`` run fails on a timing change alone. With the
+  ``next_known`` mutant in all eight lanes of the tile it fails on its
+  same-phase check, although every ofmap word before that check is right.
 * The partition catches 27 of its 30 mutants over all modules, one more than
-  the bar of 26 (85%), so two more survivors in its draw would fail it.
+  the bar of 26 (85%), so two more survivors in its draw would fail it. In
+  control logic it catches 18 of 20, against a bar of 14.
 
 Correction port check
 ---------------------
