@@ -358,10 +358,14 @@ foreach line [split $slew_text "\n"] {
     puts "ECO: slew miss at $pin_name, which is no cell pin, left as it is"
     continue
   }
-  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_net [get_nets -of_objects $pin]]
 }
+set slew_buffers 0
 foreach net_name [dict keys $slew_nets] {
-  set net [$block findNet $net_name]
+  set net [dict get $slew_nets $net_name]
+  if {$net eq "NULL" || $net eq ""} {
+    utl::error FLW 994 "ECO: slew miss on $net_name, which the database does not hold"
+  }
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -383,7 +387,8 @@ foreach net_name [dict keys $slew_nets] {
     puts "ECO: slew miss on $net_name with every load within 10 um of its driver, left as it is"
     continue
   }
-  set buffer_name eco_slew
+  set buffer_name [expr {$slew_buffers == 0 ? "eco_slew" : "eco_slew_$slew_buffers"}]
+  incr slew_buffers
   insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -load_pins $far -buffer_name $buffer_name -location $origin
   puts [format "ECO: slew miss on %s, %d loads beyond 10 um now behind %s" $net_name [llength $far] $buffer_name]
 }
