@@ -201,6 +201,20 @@ for {set attempt 1} {1} {incr attempt} {
                  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 {*}$route_args} message]} {
     break
   }
+  # The router's Tcl error can hold only its message id, so the pin is then taken from the log.
+  if {![regexp {Pin (\S+) does not have access point} $message match pin_name] && $message eq "DRT-1231"} {
+    set log_name [file join $::env(LOG_DIR) eco.log]
+    if {[file exists $log_name]} {
+      set log_file [open $log_name]
+      set log_text [read $log_file]
+      close $log_file
+      set named [regexp -all -inline {Pin (\S+) does not have access point} $log_text]
+      if {[llength $named] > 0} {
+        set pin_name [lindex $named end]
+        set message "Pin $pin_name does not have access point"
+      }
+    }
+  }
   if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message match pin_name]} {
     utl::error FLW 965 "ECO: detailed route stopped on attempt $attempt: $message"
   }
