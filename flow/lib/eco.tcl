@@ -218,9 +218,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $message match pin_name]} {
     utl::error FLW 965 "ECO: detailed route stopped on attempt $attempt: $message"
   }
-  set pin_name [string map {\\ {}} $pin_name]
+  # The database holds some names with the router's escapes and some without.
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 966 "ECO: no cell for pin $pin_name named by the router"
   }
