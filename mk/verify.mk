@@ -115,8 +115,8 @@ xcheck:
 # SIGNOFF_FLAGS passes flags to both sign-off runs, for example --release.
 
 SIGNOFF_FLAGS ?=
-# The partition's sign-off shares the machine with the tile's flow (12 threads); the tile's has it alone
-SIGNOFF_JOBS_pe_cluster ?= 3
+# The partition's sign-off shares the machine with the tile's flow (12 threads) when that runs; the tile's has it alone
+SIGNOFF_JOBS_pe_cluster ?= 6
 SIGNOFF_JOBS_npu_tile ?= 10
 PE_RESULTS = build/pe_cluster/results/asap7/pe_cluster/base
 PE_REPORTS = build/pe_cluster/reports/asap7/pe_cluster/base
