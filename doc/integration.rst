@@ -568,7 +568,7 @@ registers -4.3 ps from the tile's ``core_clk`` registers at SS (run t21,
 .. |fig-pad-straps| replace:: four M9 straps of 1.8 um at a 4 um pitch
 .. |fig-tile-power| replace:: 193.2 mW (run t21, typical corner, each partition at 38.69 mW)
 .. |fig-partition-power| replace:: 38.69 mW (run b8, typical corner)
-.. |fig-tile-ir| replace:: 0.99% on VDD and 1.37% on VSS (run t21, within the 1.9% share)
+.. |fig-tile-ir| replace:: 0.99% on VDD and 1.37% on VSS (run t21, on release 1.2's bumps, 35.4 um apart); the 50 um array is not yet measured by sign-off, and a comparison model of the grid gives about 1.3 to 1.6% on VDD and 1.7% on VSS (estimate)
 .. |fig-partition-ir| replace:: 0.24% on VDD and 0.33% on VSS (run b8, within the 0.5% share)
 .. |fig-core-insertion| replace:: 471.5 ps mean at SS (run t21, sign-off's clock arrival; 504.0 ps with the late derate, scripts/measure.py)
 .. |fig-cfg-insertion| replace:: 470.8 ps mean at SS (run t21, sign-off's clock arrival; 499.7 ps with the late derate)

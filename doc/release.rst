@@ -1,6 +1,56 @@
 Release record
 ==============
 
+Release 1.4
+-----------
+
+Release 1.4 is not signed off. Its RTL mends two design bugs and takes in
+ECO reg_reset_load's command rule, and its partition is laid out and signed
+off (run b10, commit ``aa763b8``), but its tile is not laid out:
+
+* Each unit that sets a done bit drops a clear that arrives in the cycle
+  after it set the bit. A W1C applied at a ``cfg_clk`` edge then keeps a
+  done bit that the core sets at that edge or later and clears one set
+  earlier, whatever the bit's value before.
+* Each outlier lane makes the MACs of two output rows a cycle, so an entry
+  takes two cycles and a full list of 64 entries 128 of the array's 144
+  cycles at each column. The two lanes of a partition read one activation
+  window, which keeps the partition's die at 17,505 um2 (run b10; run b9,
+  with a copy in each lane, gave 18,323 um2 against the goal of 17,700).
+* ``LAYER_START`` is refused while a load into a partition runs, from the
+  target that the read-stream unit latched, so a register reset during the
+  load no longer lets a layer start.
+
+The testbench is no longer locked. Its new cases (the ``cfg_reset``
+filter-load case, W1C sweeps in ``axi`` and ``phases``, the skewed
+reference layers ``skewed_lanes`` and ``full_lanes`` in ``outliers``) fail
+on release 1.3's RTL (run n1) and pass on the new RTL and in the
+partition's gate simulations (run b10). A further layer in ``outliers``,
+with one partition's lanes behind, kills two mutants of the tile's check.
+
+The hand-off views hold the SDC of each sign-off mode and no longer the
+flow's own SDC, whose setup false path on ``scan_en`` and ``test_mode``
+serves the flow's repair only (*Solsona-NPU timing constraints*, section
+Exceptions). The tile's VDD and VSS bumps stand on one 50 um array in whole
+columns of one net, with M9 straps along each column and M8 every 4 um.
+``signoff/pending`` is empty.
+
+ECO reg_reset_load's patches and scripts stay in ``eco/`` outside the build
+and CI, and run at tag ``v1.3`` (commit ``99457ca``).
+
+Run b10's sign-off (``signoff run signoff/pe_cluster.toml --record``)
+gives SIGNOFF PASS with 28 checks: setup +0.024 ns at SS, hold +0.009 ns at
+FF, 0 DRC, static drop 0.33%, and the new cases pass in its gate
+simulations. Its scan flush, floorplan check and four-state check pass, the
+last once ``scripts/xcheck.py`` elaborates the two lane modules with Yosys
+for Icarus (commit ``b7581dd``). The tile's run t23 on b10's views routed
+clean, but its ``eco`` stage left 1,737 routing violations after its
+``DRT-1231`` retry, with -9.4 ps of setup in its own estimate. The tile has
+no final layout, sign-off, views or release run in this release, and its
+gate simulation of the new cases, flat timing, the scan flush of the tile
+and the measurements are not run. The records are in
+``runs/release_1_4.rst`` and ``runs/release_1_4_red.rst``.
+
 Release 1.3
 -----------
 

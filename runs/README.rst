@@ -517,3 +517,58 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - 57,352 / 59,446; 30,150 / 36,209; 29,947 / 36,227
      - 58.70%; 72.7%; 72.75%
      - :doc:`release_1_3`
+   * - n1
+     - npu_tile (bench)
+     - release 1.4's new cases on release 1.3's RTL (tag ``v1.3``, alone and with ECO reg_reset_load's patch): the ``cfg_reset`` filter-load case (without the patch), the ``LOAD_DONE``, ``DRAIN_DONE`` and ``LAYER_DONE`` W1C sweeps and the skewed reference layers (11,298 and 16,930 cycles against 10,842) fail; on commit ``5c588b4`` all twelve runs pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release_1_4_red`
+   * - b9
+     - pe_cluster
+     - lanes with two MACs a cycle, an activation copy in each lane (``5c588b4``); synthesis to views, 08:00 to 09:01; sign-off (``--record``): SIGNOFF FAIL on the die area goal alone (18,323 um2 against 17,700; 27 checks pass); replaced by b10
+     - +0.006 (func SS, sign-off)
+     - 0
+     - +0.006 (FF, sign-off)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 60,282 / 62,728
+     - 58.75% final
+     - :doc:`release_1_4`
+   * - t22
+     - npu_tile
+     - on b9's views with the new bump array and grid: the tree stage stopped at ``DPL-0033`` (a trunk branch buffer on a tap cell); from the tree again with ``spine_place`` on free sites, stopped in global route once b9 was replaced
+     - +0.000 (placement, flow)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not counted
+     - 72% placed (die 607.8 x 192.2 um)
+     - :doc:`release_1_4`
+   * - b10
+     - pe_cluster
+     - one activation window for both lanes (``aa763b8``); synthesis to views, 10:00 to 10:47; sign-off (``--record``): SIGNOFF PASS, 28 checks; scan flush, floorplan check and four-state check pass (the last after ``b7581dd``)
+     - +0.024 (func SS, sign-off)
+     - 0
+     - +0.009 (FF, sign-off)
+     - 0
+     - 0 router, DRC and LVS pass; static drop 0.33%
+     - 57,886 / 59,821
+     - 58.93% final (die 144.7 x 121.0 um)
+     - :doc:`release_1_4`
+   * - t23
+     - npu_tile
+     - on b10's views, bump array of ``be29bef``: outline 594.0 x 189.5 um; tree +15.0 ps; global route -256.4 ps repaired to +9.2 ps, no overflow; detailed route 0 violations; the ``eco`` stage stopped three times on its own scripts (mended), then left 1,737 routing violations (M2 shorts and end-of-line, band centre) after its ``DRT-1231`` retry, setup -9.4 ps in its estimate; stopped, no final database
+     - +0.009 (global route, flow); -0.009 (``eco`` stage estimate)
+     - not reached
+     - +0.011 (FF, ``eco`` stage estimate)
+     - 0
+     - 1,737 (``eco`` stage router)
+     - not counted
+     - 72% placed
+     - :doc:`release_1_4`

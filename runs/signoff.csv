@@ -33,19 +33,21 @@ npu_tile_eco,setup_slack_ns,0.005702
 npu_tile_eco,synth_cells,29947
 npu_tile_eco,timed_endpoints,23848
 npu_tile_eco,wire_length_um,462517
-pe_cluster,bench_layer_cycles,9678
-pe_cluster,bench_layer_end_ns,10419
+pe_cluster,bench_full_lanes_macs_per_cycle,61.22
+pe_cluster,bench_layer_cycles,9622
+pe_cluster,bench_layer_end_ns,10366.5
 pe_cluster,bench_layer_start_ns,1350.22
-pe_cluster,bench_macs_per_cycle,60.92
-pe_cluster,cell_area_um2,8762.06
-pe_cluster,core_area_um2,17116.2
-pe_cluster,die_area_um2,17688.5
+pe_cluster,bench_macs_per_cycle,61.27
+pe_cluster,bench_skewed_lanes_macs_per_cycle,61.38
+pe_cluster,cell_area_um2,8695.32
+pe_cluster,core_area_um2,16936.1
+pe_cluster,die_area_um2,17505.3
 pe_cluster,excepted_endpoints,0
 pe_cluster,exceptions,2
-pe_cluster,hold_slack_ns,0.003414
+pe_cluster,hold_slack_ns,0.008749
 pe_cluster,period_ns,0.937
-pe_cluster,power_mw,38.695
-pe_cluster,setup_slack_ns,0.013246
-pe_cluster,synth_cells,57352
-pe_cluster,timed_endpoints,55023
-pe_cluster,wire_length_um,265795
+pe_cluster,power_mw,35.7602
+pe_cluster,setup_slack_ns,0.024235
+pe_cluster,synth_cells,57886
+pe_cluster,timed_endpoints,51556
+pe_cluster,wire_length_um,264182

@@ -10,80 +10,79 @@ filter, correction and list SRAMs) four times.
 
 ![npu_tile routed, with the four pe_cluster partitions along the north edge (run t21)](runs/img/npu_tile_final.png)
 
-**Release 1.3 delivers the patched tile `npu_tile_eco`, which is not signed
-off.** ECO reg_reset_load (`eco/reg_reset_load/`) fixes the register-reset
-bug of release 1.2 on its routed tile: after a register reset during a load
-into a partition, `LAYER_START` is refused with SLVERR until the load ends
-(specification, section ECO reg_reset_load). The fix adds 34 cells and
-removes 16, moves no start cell and reroutes only the patch's own 92 nets
-(run e5). Its sign-off passes 27 checks, `equiv`, `rtl`, `gatesim` and
-`frozen` among them, and fails `routing` and `drc` on 18 corner-spacing
-markers next to the patch's wires and its own setup goal by 0.3 ps (see the
-open list and `signoff/pending`). The signed-off tile is still release 1.2's
-(commit `880ad6b`, tag `v1.2`, runs b8 and t21), which needs the software
-rule after a register reset. `make` rebuilds release 1.2 from an empty build
-folder to the same final DEF and netlists (run r13a, 20:35 to 23:54), and
-`make signoff` then builds and judges the ECO. Release 1.3's release run
-(r13, commit `2b95f94`) gives SIGNOFF PASS for `pe_cluster` and `npu_tile`,
-SIGNOFF FAIL for `npu_tile_eco`, passes every own script and exits with
-status 2 (`doc/release.rst`, Release 1.3).
+**Release 1.4 is not signed off, and its tile is not laid out.** Its RTL
+mends two design bugs and carries ECO reg_reset_load's command rule in
+`rtl/`:
 
-Release 1.2 recovers the partition's hold buffers: its flow orders each
-scan chain on the built clock tree before hold repair, frees the kit's
-`HB1xp67` and `HB2xp67` delay cells in the hold-repair sessions only, and
-puts 15 ps of hold margin on every path with 6 ps more on the crossbar
-inputs, in place of 20 ps everywhere. The partition holds 1,526 hold
-buffers instead of 13,649 (59,446 standard cells instead of 71,562, 58.70%
-final utilization instead of 63.86%), and the tile 2,633 instead of 4,530
-(`runs/pe_cluster_hold.rst`). The partition's RTL, synthesis, placement and
-outline are release 1.1's. Each figure below names the run that made it
-(see `runs/`). CI (`make -j 3 ci`) runs on every landing.
+* A W1C of a done bit at the edge at which the core sets it again keeps the
+  new event (`LAYER_DONE`, `LOAD_DONE`, `DRAIN_DONE`).
+* Each outlier lane makes two MACs a cycle, so a full list of 64 entries
+  keeps up with the array and the reference layer meets its 10,842 cycles
+  however its 10% of outliers fall (9,610 and 9,634 cycles for the two
+  skewed cases in the `outliers` run). The two lanes of a partition share
+  one activation window, which keeps the partition at 17,505 um2, inside its
+  17,700 um2.
+* After a register reset during a load into a partition, `LAYER_START` is
+  refused with SLVERR until the load ends.
+
+The new testbench cases fail on release 1.3's RTL (run n1,
+`runs/release_1_4_red.rst`) and pass on the new RTL. The partition is laid
+out and signed off: run b10 (commit `aa763b8`) gives SIGNOFF PASS with 28
+checks, and its scan flush, floorplan and four-state checks pass. The tile's
+run t23 on b10's views, with the VDD and VSS bumps on one 50 um array, routed
+clean but its `eco` stage left 1,737 routing violations and -9.4 ps of setup
+in its own estimate, so the tile has no final layout, sign-off or views, no
+release run was made, and the final-netlist simulation of the tile is not
+done (`runs/release_1_4.rst`). The last signed-off tile is release 1.2's
+(commit `880ad6b`, tag `v1.2`, runs b8 and t21), which has neither fix.
+The hand-off views now hold only the SDC of each sign-off mode.
+
+ECO reg_reset_load's patches and layout scripts stay in `eco/`, outside the
+build and CI. They run at tag `v1.3` (commit `99457ca`), on release 1.2's
+tile (commit `880ad6b`, tag `v1.2`). Each figure below names the run that
+made it (see `runs/`). CI (`make -j 3 ci`) runs on every landing.
 
 The RTL is frozen at commit `7ca2861`. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test, and the
 specification (section RTL freeze) lists each one since, the latest being
-the wiring of the partitions' scan chains and the packed arrays of
-`reduce_tree` (commit `e72fa46`).
+release 1.4's (commits `5c588b4` and `aa763b8`).
 
-The figures below come from release 1.2's release run at commit `4e793c8` (runs b8 and
-t21), which run r13a repeats, unless the run column names another run.
+The partition's figures below come from run b10 (release 1.4) and the tile's
+from release 1.2's release run at commit `4e793c8` (runs b8 and t21, which
+run r13a repeats), unless the run column names another run. The tile's
+figures therefore describe release 1.2's tile, not release 1.4's.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput, reference 3x3 layer | 54.4 MACs/cycle or more | 60.92 (seed 1), 60.42 (seed 2) | bench `workload` | met |
-| setup and hold, pe_cluster, both modes, SS/TT/FF, extracted | no negative slack | setup +0.013 ns (func SS), hold +0.003 ns (FF) | b8, `signoff run` | met |
-| partition hold at FF against the flat loss (issue target of release 1.2: at or above the loss, 6 ps in the specification) | 6.0 ps as one figure | +3.4 ps (one scan hop; scan hops lose 0.03 ps flat; next endpoint +9.0 ps) | b8, `signoff run` | missed as one figure, see the open list |
-| partition hold cells (release 1.2) | a third of run b7's 13,649 in count and area; scan-hop cells cut by three quarters | 1,526 (11%), 111.2 um2 (11%); scan hops 12,972 to 894 (-93%) | b8, `scripts/hold_cells.py` | met |
+| throughput, reference 3x3 layer | 54.4 MACs/cycle or more | 61.27 (seed 1), 61.43 (seed 2); skewed outliers 61.38 (84 in one partition) and 61.22 (64 entries in each lane of one partition), at most 10,842 cycles each | bench `workload` and `outliers` on commit `aa763b8` (RTL) and b10's sign-off | met |
+| setup and hold, pe_cluster, both modes, SS/TT/FF, extracted | no negative slack | setup +0.024 ns (func SS), hold +0.009 ns (FF) | b10, `signoff run` | met |
+| partition hold at FF against the flat loss (6 ps in the specification) | 6.0 ps as one figure | +8.7 ps | b10, `signoff run` | met in the partition; flat timing not run |
 | setup and hold, npu_tile, both modes, SS/TT/FF, extracted | no negative slack | setup +0.008 ns (func SS, outputs included), hold +0.015 ns (FF) | t21, `signoff run` | met |
 | flat timing across both levels | no negative slack | setup +0.008 ns (func SS), hold +0.002 ns (SS and FF, both modes) | b8 with t21, `scripts/flat_timing.py` | met |
-| placed WNS at SS, pe_cluster | -0.047 ns or better | 0.000 ns | b4 (b5 keeps its placement), `make report-pe_cluster` | met |
+| placed WNS at SS, pe_cluster | -0.047 ns or better | +0.006 ns (flow, after placement repair) | b10, `3_5_place_dp` log | met |
 | placed WNS at SS, npu_tile | -0.047 ns or better | -0.010 ns with the flow's SDC and in mode func | placement of t11, which t15 and t18 to t21 keep; `flow/report.tcl` on `3_place`, 2026-12-24 | met |
-| partition utilization (after placement) | 56% | 55.76% (58.70% in the final layout; release 1.1: 63.86%) | b5 (b8 keeps its placement), `scripts/measure.py` | met |
-| partition outline | 1.2:1 | 1.198:1 (145.584 x 121.5 um) | b5 | met |
+| partition utilization (after placement) | 56% | 56% placed (58.93% in the final layout) | b10, flow and `scripts/check_floorplan.py` | met |
+| partition outline and die | 1.2:1, 17,700 um2 or less | 1.196:1 (144.72 x 120.96 um), 17,505 um2 (run b9 with a window in each lane: 18,323) | b10, `signoff run` | met |
 | channels between partitions | 12 um or less | 4.32 um | t21, `scripts/measure.py` | met |
 | SLVT share, each level | 32% or less | 0% (LVT and RVT only) | b5, t11 | met |
-| static IR drop at 1.25 x peak, pe_cluster | 0.5% | 0.24% VDD, 0.33% VSS | b8 | met |
-| static IR drop at 1.25 x peak, npu_tile | 1.9% | 0.99% VDD, 1.37% VSS | t21 | met |
+| static IR drop at 1.25 x peak, pe_cluster | 0.5% | 0.33% (worst rail) | b10 | met |
+| static IR drop at 1.25 x peak, npu_tile | 1.9% | not measured on the 50 um array (release 1.2's bumps, 35.4 um apart: 0.99% VDD, 1.37% VSS in t21); a comparison model gives about 1.7% on VSS (estimate) | model only | not measured |
 | slew, capacitance, fanout | Liberty and SDC limits | pe_cluster none over (worst 239 ps); npu_tile none over (worst 273 ps) | b8; t21 | met |
 | port-register skew and clock slew, npu_tile | 46.85 ps, 60 ps at TT | 33.7 ps, 32.6 ps (release 1.1: 30.2 ps, 26.3 ps) | t21, `signoff run` | met |
 | tile `core_clk` register insertion at SS (specification, Clock tree) | 650 ps or less | 504.0 ps (release 1.1: 539.4 ps) | t21, `scripts/measure.py` | met |
 | partition flops against the tile's registers at SS | within 15 ps | +0.6 ps (release 1.1: +0.9 ps) | t21, `scripts/measure.py` | met |
 | `cfg_clk` against `core_clk` registers at SS | within 20 ps | -4.3 ps (release 1.1: -0.4 ps) | t21, `scripts/measure.py` | met |
-| ECO reg_reset_load: new case (`cfg_reset` run) | fails on release 1.2's RTL, passes on the patched RTL and netlists | fails at core cycle 7,355 on release 1.2's RTL; passes on the patched RTL, its synthesis and the patched final netlist (gate simulation) | e1, e5 | met |
-| ECO: frozen against release 1.2's tile | `cells_moved` 0; ports, pins, outline, placement, clock tree kept | 0 moved; 34 added, 16 removed (listed), 92 nets rerouted, all the patch's own | e5, `signoff run` | met |
-| ECO: setup and hold against the start (+0.008 / +0.015 ns) | no worse by more than 2 ps | +0.0057 / +0.0155 ns | e5, `signoff run` | setup missed by 0.3 ps |
-| ECO: flat timing with b8 | no negative slack | setup +0.006 ns, hold +0.002 ns | e5, `scripts/flat_timing.py` | met |
-| ECO: routing and DRC | clean | 18 corner-spacing markers (M2/M3, 20 nm) next to the patch's wires | e5, `signoff run` | missed, see the open list |
-| DRC, LVS, pe_cluster | clean | pass (sampled windows) | b8 | met |
+| new cases of release 1.4 (W1C at the setting edge, skewed outliers, register reset in a filter load) | fail on release 1.3's RTL, pass on the new RTL, its synthesis and the final netlists | fail on release 1.3's RTL (n1); pass on the RTL and in the partition's gate simulation (b10 sign-off); the tile's netlists not simulated (no t23 layout) | n1, b10 | partly met |
+| DRC, LVS, pe_cluster | clean | pass (sampled windows) | b10 | met |
 | DRC, LVS, npu_tile | clean | pass (sampled windows) | t21 | met |
 | equivalence and RTL proof, both levels | pass | pass | b8, t21 | met |
 | scan chains | every chain shifts | 4 of 4 partition chains and 8 of 8 tile chains pass on the final netlists | b8, t21, `scripts/scan_shift.py` | met |
 | bank read reach | 240 um (derived, DR-15) | 154.1 um | t11, `scripts/check_floorplan.py` | met |
-| cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,352 synthesized | b5 | within bound, far above the estimate |
+| cells, pe_cluster (estimate 26,000, `COLS` = 4) | 78,000 synthesized (1.5 x 52,000) | 57,886 synthesized | b10 | within bound, far above the estimate |
 | cells, npu_tile own (estimate 15,000) | 45,000 synthesized (1.5 x 30,000) | 30,150 synthesized | t11 | within bound, above the estimate |
-| mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) at the tile | t11, `signoff run` | met |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | t11, `signoff run` | met |
-| power at the peak workload, pe_cluster | | 38.69 mW, leakage 0.563 mW (typical corner; release 1.1: 39.06 mW) | b8 | reported |
+| mutants | 85% all, 70% control | tile 93% (28 of 30), 90% (18 of 20); partition 90%, 90% | tile: RTL of `94f1379`, `signoff run --only mutants`; partition: b10 | met |
+| coverage | 90% lines and branches | 100% lines, 100% branches (partition) | b10, `signoff run` | met |
+| power at the peak workload, pe_cluster | | 35.76 mW, leakage 0.563 mW (typical corner; release 1.2: 38.69 mW) | b10 | reported |
 | power at the peak workload, npu_tile | | 193.2 mW (typical corner, each partition at its own 38.69 mW; release 1.1: 194.9 mW) | t21 | reported |
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
@@ -110,42 +109,37 @@ Open, plainly:
   only the rerouted ones (their wire data differs by a few nm a net), so the
   stage's result rests on sign-off's routing, DRC and LVS checks of the
   finished database, which pass in runs t14, t15, t18, t19 and t21.
+* Release 1.4's tile is not laid out. Run t23's `eco` stage (clock
+  levelling, slew buffers and timing repair on the routed tile, 126 cells
+  added) stopped at `DRT-1231`, and after its retry the router stayed at
+  1,737 violations for 64 iterations, shorts and end-of-line keep-outs on
+  M2 along the south edge between x = 250 and 350 um; the stage's setup
+  estimate was -9.4 ps. The cause was not analysed and no second attempt
+  was made. Sign-off, views, scan flush, flat timing, the tile's gate
+  simulation of the new cases and the measurements of the tile are
+  therefore not run for release 1.4, and no release run was made.
+* The tile's static drop on the 50 um bump array is not measured by
+  sign-off. A comparison model of the old and new grids, scaled to run t21,
+  gives about 1.7% on VSS and 1.3 to 1.6% on VDD against 1.9% (estimate).
+* The four-state check elaborates `lane_window` and `outlier_lane` with
+  Yosys before Icarus reads them, because Icarus 13 rejects variable indices
+  into their packed activation window (Verification, section Four-state
+  check).
 * Sign-off's mutation check lists four surviving mutants at the tile and
-  five at the partition. No test was added: eight change nothing that the
-  specification defines, and one only adds 2 to 10 cycles to a layer, which
-  no run checks (Verification, section Surviving mutants).
-* `npu_tile_eco` is not signed off. The ECO's wires break the 20 nm corner
-  spacing of M2 and M3 at 18 places next to held wires (run e5: routing 3 +
-  15, deck 3 + 13 in its sampled windows). The scratch router's closing
-  min-area patches are not held to corner spacing against the special wires
-  that stand for the rest of the tile. Three attempts failed: routing again
-  the held nets that the markers name (16 new markers), obstructions at the
-  markers (the router stayed at 3 violations) and corner squares on the held
-  shapes (the same 18 markers). Not tried: keeping the held nets as regular
-  wires without guides in the scratch session, or moving the patches by
-  script.
-* The ECO's setup goal is missed by 0.3 ps (+0.0057 ns against +0.006): the
-  patch joins the core reset flop's `QN` net, which its repair buffered, and
-  the reset paths into `u_xbar/bank_wdata` lose 2.3 ps. One attempt, not
-  three.
-* CI took 23 minutes on a machine that also ran routing and sign-off (load
-  average near 28 on 15 cores), over its aim of 20; the ECO's mutation check
-  alone takes about 5 minutes of it.
+  five at the partition. Seven change nothing that the specification
+  defines. One only adds cycles to a layer, which no run checks, and one
+  (`column_fold` line 164) holds the partition's `sts_busy` high, which no
+  tile port shows, so no tile testbench can see it (Verification, section
+  Surviving mutants).
+* CI took 13 minutes at commit `94f1379`; it has not run on the later
+  commits of this release.
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
   need partial sums kept across channel groups and double-buffered windows,
   which are not built.
-* Release 1.2's hold target for the partition is missed as one figure:
-  run b8's sign-off hold at FF is +3.4 ps, on one scan hop into the kept
-  last flop of chain 0, where routing took 11.6 ps of the 15 ps margin;
-  every other endpoint reads +9.0 ps or more. Scan hops and paths inside
-  lose at most 0.05 ps in flat timing, and the crossbar inputs, which lose
-  6.0 ps, carry 6 ps more margin; read as one figure against the largest
-  flat loss (6.0 ps, specification, Sizes and margins), the target is
-  missed by 2.6 ps. Three attempts: a margin of 10 ps (run b8b, +2.4 ps), a
-  margin of 15 ps (run b8, +3.4 ps), and a hold repair at 7 ps in an `eco`
-  stage on the partition's extracted wires, whose detailed route ran over
-  25 minutes and was stopped. Flat hold is +0.002 ns at every corner and
-  mode.
+* The partition's hold at FF is +8.7 ps in run b10, above the 6.0 ps flat
+  loss that the specification allows for (Sizes and margins). Flat timing
+  with the new tile is not run, so the loss itself is not measured again
+  (release 1.2: hold +3.4 ps in b8, flat +0.002 ns).
 * The hold repair's `RSZ-0032` line counts only its last pass: in run
   t20's global route (which run t21 keeps) it says 93 where the database holds 238 of that
   stage's hold buffers. `scripts/hold_cells.py` counts the database.
