@@ -198,7 +198,7 @@ append_env_var route_args OR_SEED -or_seed 1
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
-                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 {*}$route_args} message]} {
+                 -droute_end_iter [expr {min($::env(DETAILED_ROUTE_END_ITERATION), 20)}] -verbose 1 {*}$route_args} message]} {
     break
   }
   # The router's Tcl error can hold only its message id, so the pin is then taken from the log.
@@ -241,6 +241,42 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
+}
+
+# Reroute the nets that the router's markers name
+# New cells and rerouted nets can meet wires of nets that kept their routes, which the router
+# does not rip up: in run t23 it stayed at 1,737 markers for 64 iterations, between new nets
+# and kept ones. Every net that a marker names loses its wires, and the route runs again, at
+# most twice. Each route stops after 20 iterations, since the markers that stay after those
+# are the ones that the next round takes up.
+for {set round 1} {[detailed_route_num_drvs] > 0 && $round <= 2} {incr round} {
+  set report_file [open $::env(REPORTS_DIR)/6_1_eco_drc.rpt]
+  set report_text [read $report_file]
+  close $report_file
+  set marker_nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report_text] {
+    dict set marker_nets $name 1
+  }
+  set destroyed 0
+  foreach name [dict keys $marker_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+    incr destroyed
+  }
+  puts "ECO: marker round $round, [detailed_route_num_drvs] violations, $destroyed of the [dict size $marker_nets] nets that they name rerouted"
+  if {$destroyed == 0} {
+    break
+  }
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter 20 -verbose 1 {*}$route_args
 }
 set drc_count [detailed_route_num_drvs]
 
