@@ -131,8 +131,9 @@ Open, plainly:
   (`column_fold` line 164) holds the partition's `sts_busy` high, which no
   tile port shows, so no tile testbench can see it (Verification, section
   Surviving mutants).
-* CI took 13 minutes at commit `94f1379`; it has not run on the later
-  commits of this release.
+* CI (`.ci/run` with an empty `HOME`) passed at commit `baed028` in 12
+  minutes. The later commits change only the tile's `eco` stage script,
+  which CI does not run.
 * A 3x3 layer must have exactly 16 input channels (DR-14). Deeper layers
   need partial sums kept across channel groups and double-buffered windows,
   which are not built.
