@@ -563,7 +563,7 @@ is an estimate. Cell counts are the synthesized netlist and the placed design
      - :doc:`release_1_4`
    * - t23
      - npu_tile
-     - on b10's views, bump array of ``be29bef``: outline 594.0 x 189.5 um; tree +15.0 ps; global route -256.4 ps repaired to +9.2 ps, no overflow; detailed route 0 violations; the ``eco`` stage stopped three times on its own scripts (mended), then left 1,737 routing violations (M2 shorts and end-of-line, band centre) after its ``DRT-1231`` retry, setup -9.4 ps in its estimate; stopped, no final database
+     - on b10's views, bump array of ``be29bef``: outline 594.0 x 189.5 um; tree +15.0 ps; global route -256.4 ps repaired to +9.2 ps, no overflow; detailed route 0 violations; the ``eco`` stage stopped three times on its own scripts (mended), then left 1,737 routing violations (M2 shorts and end-of-line, band centre) after its ``DRT-1231`` retry, setup -9.4 ps in its estimate; a second attempt rerouted the 1,034 nets that the markers name in two rounds and stayed at 1,737; stopped, no final database
      - +0.009 (global route, flow); -0.009 (``eco`` stage estimate)
      - not reached
      - +0.011 (FF, ``eco`` stage estimate)

@@ -128,9 +128,22 @@ and almost all lie along the south edge between x = 250 and 350 um, in the
 band centre where the stream engines, the crossbar and the south pins meet.
 The run t21 stage on release 1.2's tile routed clean with fewer edits. The
 stage's own setup estimate was -12.3 ps before its repair and -9.4 ps after
-it. Not done: the cause of the stuck markers was not analysed, no further
-attempt was made, and the tile has no final database, sign-off or views in
-this release.
+it.
+
+A second attempt (commit ``3dc901c``) destroyed the wires of every net that
+the markers name and routed again, with each route stopped at 20
+iterations. The markers did not move::
+
+   ECO: marker round 1, 1737 violations, 1034 of the 1036 nets that they name rerouted
+   ECO: marker round 2, 1737 violations, 1034 of the 1036 nets that they name rerouted
+
+The same count after 1,034 nets were routed anew shows that the markers do
+not come from wires that the router kept: they stand against shapes that no
+route changes, most likely the pins of the stage's new or moved cells in
+the crowded band centre. The run was stopped in the second round. Not done:
+the markers' shapes were not examined against the new cells' placement, no
+third attempt was made, and the tile has no final database, sign-off or
+views in this release.
 
 .. image:: img/pe_cluster_b10_final.png
    :alt: pe_cluster of run b10, routed

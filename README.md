@@ -114,8 +114,10 @@ Open, plainly:
   added) stopped at `DRT-1231`, and after its retry the router stayed at
   1,737 violations for 64 iterations, shorts and end-of-line keep-outs on
   M2 along the south edge between x = 250 and 350 um; the stage's setup
-  estimate was -9.4 ps. The cause was not analysed and no second attempt
-  was made. Sign-off, views, scan flush, flat timing, the tile's gate
+  estimate was -9.4 ps. A second attempt rerouted the 1,034 nets that the
+  markers name, twice, and the count stayed at 1,737, so the markers stand
+  against shapes that no route changes, most likely the pins of the stage's
+  new cells. Their shapes were not examined, and no third attempt was made. Sign-off, views, scan flush, flat timing, the tile's gate
   simulation of the new cases and the measurements of the tile are
   therefore not run for release 1.4, and no release run was made.
 * The tile's static drop on the 50 um bump array is not measured by
