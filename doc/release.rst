@@ -45,7 +45,9 @@ simulations. Its scan flush, floorplan check and four-state check pass, the
 last once ``scripts/xcheck.py`` elaborates the two lane modules with Yosys
 for Icarus (commit ``b7581dd``). The tile's run t23 on b10's views routed
 clean, but its ``eco`` stage left 1,737 routing violations after its
-``DRT-1231`` retry, with -9.4 ps of setup in its own estimate. The tile has
+``DRT-1231`` retry, with -9.4 ps of setup in its own estimate, and a second
+attempt that rerouted the 1,034 nets that the markers name left the same
+count. The tile has
 no final layout, sign-off, views or release run in this release, and its
 gate simulation of the new cases, flat timing, the scan flush of the tile
 and the measurements are not run. The records are in
