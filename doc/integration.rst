@@ -7,11 +7,11 @@ copies of the partition ``pe_cluster``. You place it as a macro, connect its
 two clocks, two resets, the fabric streams, the AXI4-Lite port and the scan
 pins, and feed its supply from the package bumps.
 
-Both levels sign off: partition run |fig-partition-run| and tile run
-|fig-tile-run| end SIGNOFF PASS with the release bars, from one ``make
-signoff`` of release 1.2, whose record checks show that it repeats the
-runs' own sign-offs. The specification's clock-spread targets are met
-(section Clocks). Every figure below names the run that made it.
+Both levels sign off in one ``make signoff`` of release 1.4 (commit
+``9d852d4``): partition run |fig-partition-run| and tile run
+|fig-tile-run| end SIGNOFF PASS with the release bars. The
+specification's clock-spread targets are met (section Clocks). Every figure
+below names the run that made it.
 
 Figures that involve an SRAM path rest on the SRAMs' typical-only timing
 views with a 10% derate, and the tile's figures rest on the partition's
